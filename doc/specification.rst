@@ -1,0 +1,342 @@
+.. ==========================================================================
+.. specification.rst : Fortepiano-CDEQ specification and floorplan
+.. ==========================================================================
+
+=====================================
+Fortepiano-CDEQ block specification
+=====================================
+
+1 Design
+========
+
+Fortepiano-CDEQ is the chromatic-dispersion compensator and 2x2 adaptive
+equalizer of a short-reach coherent receiver, for a 32 GBd dual-polarization
+16QAM channel. It is an ASAP7 hard macro clocked at 1.125 GHz with two
+levels. The tile ``cdeq_tile`` is hardened once and placed eight times
+(``u_tile_0`` to ``u_tile_7``). The top ``cdeq_top`` holds the tiles, twelve
+``fakeregfile_128x64`` SRAMs, the stream control, the adaptation sum and the
+configuration port.
+
+Samples enter on a 192-bit valid/ready port, eight dual-polarization samples
+per beat at two samples per symbol. The top corner-turns each segment of
+1,024 new samples into eight overlapping regions, one per tile. Each tile
+filters one dual-polarization sample per step with a T-tap complex
+dispersion FIR, a 5-tap 2x2 butterfly that decimates to symbol rate, a 16QAM
+slicer and a gradient unit. The top sums the eight gradients, updates one
+tap set and broadcasts it to every tile. Soft symbols leave in order on a
+128-bit valid/ready port. Configuration arrives as packets on a 32-bit
+stream in its own clock domain.
+
+The output is bit-exact against the reference model (``model/cdeq_model.py``)
+for every stream, every pattern of gaps on ``in_valid`` and every pattern of
+back-pressure on ``out_ready``.
+
+2 Data flow and rates
+=====================
+
+2.1 Segments and periods
+------------------------
+
+The stream is cut into segments of 1,024 new samples. Sample ``i`` of
+segment ``k`` is stream sample ``1024k + i``. Tile ``t`` of segment ``k``
+filters the window of stream samples ``1024k + 128t - o`` to
+``1024k + 128t + 127``, where the overlap ``o = T + 3`` covers the ``T - 1``
+samples of dispersion-filter history and the 4 samples of butterfly history.
+Stream samples before the first sample after reset are zero.
+
+A step is a clock cycle in which the global enable ``run`` is high. The tiles
+run in lockstep and take one sample each per step. A period is ``128 + o``
+steps. Its first ``o`` steps are overlap steps, in which ``in_ready`` is low,
+and its last 128 steps are load steps, each of which takes one input beat.
+Period ``P`` loads segment ``P`` into the corner turn while the tiles process
+segment ``P - 1``. Period 0 processes no valid segment. In step ``j`` of a
+period (0 to 127 + o) every tile takes window sample ``j``.
+
+The rates at T = 9 are given in the following table.
+
+=================================  =======================
+Quantity                           Value
+=================================  =======================
+Overlap o                          12 samples
+Steps per period                   140
+Input beats per period             128 (8 samples each)
+Sustained input acceptance         128 of 140 cycles
+Symbols per segment                512 (both polarizations)
+Output beats per segment           128 (4 symbols each)
+Sustained throughput               7.31 samples per cycle
+=================================  =======================
+
+2.2 Dispersion tap count
+------------------------
+
+The tap count T is odd and lies between 7 and 13. It is the package constant
+``CD_TAPS`` and is set once from the first synthesis (section 8). Every
+figure in this document that depends on it is given at T = 9.
+
+3 Arithmetic
+============
+
+All values are two's complement integers. Two operations are used at every
+requantization.
+
+* ``rnd(a, s)`` rounds half up: ``floor((a + 2^(s-1)) / 2^s)`` for ``s > 0``,
+  and ``a`` for ``s = 0``.
+* ``satN(a)`` clamps ``a`` to ``[-2^(N-1), 2^(N-1) - 1]``.
+
+Complex products are formed exactly, ``(a + jb)(c + jd) = (ac - bd) +
+j(ad + bc)``, and every sum is exact before its requantization.
+
+3.1 Formats
+-----------
+
+The formats of every unit are listed in the following table. A value with
+F fractional bits stands for the integer divided by 2^F.
+
+=====================  =======  ==========  =====================================
+Quantity               Bits     Fraction    Note
+=====================  =======  ==========  =====================================
+Input sample x         6 + 6    0           I and Q per polarization
+CD coefficient c       8 + 8    7           ``c = 128`` cannot be written
+CD output v            8 + 8    2           four times the input scale
+Butterfly tap h        10 + 10  8           1.0 is 256
+Soft symbol y          8 + 8    2           same scale as v
+Decision d             4 levels             -48, -16, 16, 48
+Error e                8 + 8    2           per component
+Gradient term g        10 + 10              per tap and tile
+Gradient sum S         13 + 13              sum of eight tiles
+Accumulator a          16 + 16  14          tap with 6 more fraction bits
+CMA radius R           16       unsigned    3379 by default
+=====================  =======  ==========  =====================================
+
+3.2 Dispersion FIR
+------------------
+
+For each polarization ``p`` the CD FIR computes
+
+``v[j] = sat8(rnd(sum over k = 0 .. T-1 of c'[k] x[j-k], 5))``
+
+separately for I and Q, with symmetric taps ``c'[k] = c[min(k, T-1-k)]``.
+Coefficient ``c[m]`` for ``m < (T-1)/2`` serves pair ``m`` (taps ``m`` and
+``T-1-m``) and ``c[(T-1)/2]`` is the centre tap. Pairs are folded: the
+pre-adder forms ``x[j-m] + x[j-T+1+m]`` (7 bits) ahead of one complex
+multiplier per pair. The same coefficients serve both polarizations.
+
+When bit ``m`` of the mask is set, pair ``m`` contributes zero and its
+pre-adder register holds its value (its clock is gated), so its multiplier
+inputs stay still. Bit 0 masks the outermost pair.
+
+3.3 Butterfly
+-------------
+
+The butterfly forms, for the window of the 5 most recent CD outputs,
+
+``y_r[j] = sat8(rnd(sum over k = 0 .. 4 of h_rX[k] v_X[j-k] + h_rY[k] v_Y[j-k], 8))``
+
+for row ``r``. Row X is computed on even window steps ``j`` and row Y on odd
+steps, so each output step yields one polarization of one symbol, and the
+butterfly decimates by 2. Symbol ``m`` of a tile (0 to 63) is
+``(y_X[o + 2m], y_Y[o + 2m + 1])``. An output is valid when its window lies
+wholly in the tile's new samples, that is for ``j >= o`` of a valid segment.
+
+3.4 Slicer and error
+--------------------
+
+The decision is made per component: 48 for ``y >= 32``, 16 for
+``0 <= y < 32``, -16 for ``-32 <= y < 0`` and -48 for ``y < -32``.
+
+The error is computed per component from the output ``y`` of the current row.
+
+* Decision-directed mode: ``e = sat8(d - y)``.
+* CMA mode: ``m = yI^2 + yQ^2`` (unsigned), ``r = R - m`` (17 bits signed),
+  ``e = sat8(rnd(y r, 12))`` for each of ``yI`` and ``yQ``.
+
+Both modes give an error that the same update of section 3.5 adds to the
+taps, so the decision-directed error is ``d - y`` and not ``y - d``.
+
+3.5 Gradient and tap update
+---------------------------
+
+For each tap ``k`` and input polarization ``p`` of the current row the tile
+forms ``g = e conj(w)`` with ``w = v_p[j-k]`` from the same window that gave
+``y``:
+
+* ``gI = sat10(rnd(eI wI + eQ wQ, 6))``
+* ``gQ = sat10(rnd(eQ wI - eI wQ, 6))``
+
+The top adds the eight tiles' terms (``S``, 13 bits, exact) and updates the
+accumulators of the row:
+
+``a = sat16(a + rnd(S, mu))``
+
+The broadcast tap is ``h = sat10(rnd(a, 6))``. Only valid gradients update
+the accumulators, and no update takes place while adaptation is disabled.
+
+3.6 Loop latency
+----------------
+
+Window step ``n`` counts steps at the butterfly multiplier inputs. The taps
+``H(n)`` in use at step ``n`` include the update by the gradient of every
+output ``n' <= n - 14``, and of no later output. The loop from the error
+register to the tap input register takes 9 steps, as the following table
+shows (step 0 is 6 steps after the multiplier inputs of the same output).
+
+====  =====  =================================================
+Step  Level  Register
+====  =====  =================================================
+0     tile   error
+1     tile   gradient products
+2     tile   gradient port register (``grad_data``)
+3     top    pair sums, at each tile column
+4     top    four-tile sums
+5     top    eight-tile sum
+6     top    accumulators
+7     top    broadcast register (``tap_data``)
+8     tile   tap input register, at the multiplier inputs
+====  =====  =================================================
+
+Inside the tile the butterfly takes 3 steps from its multiplier inputs to the
+soft-symbol register, and the slicer 3 more to the error register.
+
+3.7 Adaptation control
+----------------------
+
+Adaptation starts from the initial taps in CMA mode after reset. Each valid
+segment has an index counted from 0 after reset or after a restart. A
+segment whose index is at least ``DD_SEGMENTS`` is processed in
+decision-directed mode, and the others in CMA mode. The switch therefore
+falls on the same segment whatever the gaps in the stream.
+
+A restart (bit ``RESTART`` of ``ADAPT_CTRL``) sets the index of the segment
+to which it applies to 0. In the update by that segment's first valid
+gradient, the accumulators of both rows are replaced by the initial taps
+(``a = 64 h0``) before the gradient is added. ``MU`` and ``ADAPT_EN`` apply
+from the first valid gradient of the segment to which they apply.
+
+4 Stream control and memories
+=============================
+
+4.1 Global enable
+-----------------
+
+``run`` is a register at the top, computed from ``in_valid``, ``in_ready`` and
+the stream state. A load step happens in the cycle after an input beat is
+accepted. An overlap step happens whenever one is due. A step of either kind
+is withheld while the reorder buffer has no room for the outputs it would
+write. ``run`` reaches every register and clock-gate enable of every tile,
+the corner turn, the reorder write side and the adapter in the next cycle.
+Copies of the register stand near each tile column and are kept by
+synthesis. ``run`` resets to 1 and stays high during reset, so every gated
+register sees its synchronous reset.
+
+While ``run`` is low every value is held, SRAM read data included, so a gap
+in ``in_valid`` or a stall on ``out_ready`` changes nothing but time.
+
+4.2 Corner turn
+---------------
+
+Eight SRAM banks hold two consecutive dual-polarization samples (48 bits)
+per word, and two segments per bank. Pair ``m`` (0 to 63) of region ``r``
+of segment ``k`` lies in bank ``(m + r) mod 8`` at address
+``64 (k mod 2) + 8r + floor(m / 8)``. Each beat writes 4 pairs into 4 banks,
+and in every two steps the eight tiles read one pair each from eight
+different banks. Overlap steps read the tail (pairs ``64 - o/2`` to 63) of
+the previous region, which for tile 0 is region 7 of the previous segment.
+Until a half of the banks has been written after reset, reads from it return
+zero. This gives the zero history of section 2.1.
+
+4.3 Reorder
+-----------
+
+Four SRAM banks hold two soft symbols (64 bits) per word and two segments
+per bank. Word ``g = 32t + w`` of a segment holds symbols ``2g`` and
+``2g + 1`` and lies in bank ``(w + t) mod 4`` at address
+``64 (k mod 2) + 8t + floor(w / 4)``. Tiles 0 to 3 write their word in the
+first step after it is complete and tiles 4 to 7 in the next, so no bank
+takes two writes in one step. An output beat reads words ``2q`` and
+``2q + 1`` from two banks. The read side runs on the output handshake, with
+a skid register so that ``out_ready`` never reaches an SRAM in one cycle.
+
+4.4 Memory model
+----------------
+
+The kit ships no usable model of ``fakeregfile_128x64``, so the project has
+its own. The design relies only on what the kit's single typical view
+states: write on the rising ``wclk`` edge when ``wen_in`` is high, read data
+from the rising ``rclk`` edge when ``ren_in`` is high, and read data held
+only while ``rclk`` does not toggle. Unused mask inputs are tied to write
+every bit. Every figure that rests on the typical view is an estimate.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The clocks are listed in the following table.
+
+==========  =========  ===================================================
+Clock       Period     Domain
+==========  =========  ===================================================
+``clk``     0.888 ns   datapath, SRAMs, adapter, configuration registers
+``cfg_clk`` 2.0 ns     configuration receiver and FIFO write side
+==========  =========  ===================================================
+
+The clocks are asynchronous to each other. The only crossings are the
+configuration FIFO, whose Gray-coded pointers pass through ``cdeq_sync``,
+and the reset handshake.
+
+5.2 Resets
+----------
+
+``rst_n`` and ``cfg_rst_n`` are asynchronous inputs, each synchronized in two
+flip-flops of its own domain. A reset takes effect at the second rising edge
+of its clock after the input falls and ends at the second rising edge after
+it rises. Every other flip-flop resets synchronously, because the kit's scan
+flip-flops have no asynchronous reset.
+
+A core reset alone returns the datapath and the configuration registers to
+their defaults and drops any packet that the core has not taken whole. A
+configuration reset alone leaves the configuration registers as they are
+and drops any packet that the core has not taken whole. The configuration
+FIFO is cleared on both sides by a handshake between the domains, and
+neither pointer is reset by one side alone. ``cfg_ready`` is low while
+either side is in reset and until the handshake has finished.
+
+5.3 Modes
+---------
+
+In mode ``func`` ``clk`` runs at 0.888 ns and ``cfg_clk`` at 2.0 ns with
+``scan_en`` low. In mode ``shift`` both clocks run at 10 ns with ``scan_en``
+high. Scan uses SDFH flip-flops, whose chains invert. Clock gates are ICG
+cells with SE tied to ``scan_en``.
+
+6 Floorplan
+===========
+
+The top is a 2:1 rectangle. The tiles stand in two rows of four, the north
+row in R0 and the south row mirrored (MX), so that every tile's pins face a
+horizontal spine channel at mid-height. Tile ``t`` stands in column
+``floor(t / 2)`` from the west, in the north row when t is even. The data
+flow runs west to east along the spine.
+
+===============  =============================================================
+Region           Content
+===============  =============================================================
+West             Two columns of four corner-turn SRAMs, pins facing a logic
+                 channel between them, with the input registers and rotation.
+                 Configuration logic below them near the south-west corner.
+Spine            Stream control, pair sums at each tile column, four-tile and
+                 eight-tile sums, accumulators and broadcast register. At most
+                 12 um high.
+Tile columns     Four columns with channels of at most 12 um between them.
+East             One column of four reorder SRAMs, pins facing west, with the
+                 reorder and output registers between it and the tiles.
+===============  =============================================================
+
+The tile routes M2 to M5 with supply straps on M5. The top routes signals up
+to M7 and reserves one third of the M7 tracks in evenly spaced vertical
+bands for chip routes. M8 and M9 form the supply mesh. The static IR-drop
+budget of 2.5% is shared as 1.0% in the tile and 1.5% at the top, counting
+2.0 mW per SRAM.
+
+The outline derivation from the first synthesis is given in section 8.

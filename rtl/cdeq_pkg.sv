@@ -1,0 +1,29 @@
+// ===========================================================================
+// cdeq_pkg.sv : shared sizes of the CDEQ datapath
+// ===========================================================================
+
+package cdeq_pkg;
+
+  // dispersion filter
+  localparam int CD_TAPS    = 9;
+  localparam int CD_COEFS   = (CD_TAPS + 1) / 2;
+  localparam int CD_PAIRS   = (CD_TAPS - 1) / 2;
+  localparam int OVERLAP    = CD_TAPS + 3;
+  localparam int PERIOD     = 128 + OVERLAP;
+
+  // butterfly and adaptation
+  localparam int BF_TAPS    = 5;
+  localparam int TAP_BITS   = 10;
+  localparam int ACC_BITS   = 16;
+  localparam int GRAD_BITS  = 10;
+  localparam int SUM_BITS   = 13;
+  localparam int TILES      = 8;
+
+  // port widths
+  localparam int SMP_BITS   = 24;
+  localparam int SYM_BITS   = 16;
+  localparam int COEF_BITS  = 16 * CD_COEFS;
+  localparam int TAPSET_BITS = 2 * 2 * BF_TAPS * 2 * TAP_BITS;
+  localparam int GRAD_BUS_BITS = 2 * BF_TAPS * 2 * GRAD_BITS;
+
+endpackage

@@ -1,0 +1,23 @@
+# cdeq_tile: limits from the Fortepiano-CDEQ specification
+kind = "block"
+kit = "asap7"
+cells = 56000                  # ceiling: twice the tile's planned 28,000
+
+[limits]
+ir_drop_pct = 1.0              # tile share of the 2.5% budget
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.888
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.025]
