@@ -1,0 +1,65 @@
+.. ==========================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ==========================================================================
+
+======================
+Design review record
+======================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who worked concrete cases through it. Each fault below was shown with a
+failing case, and the plan was changed before the RTL was written. The last
+column names the bench run (``+test=...`` of the top-level testbench) or the
+project script that shows the fix.
+
+=====  ==========================================  ========  ====================================  ======================================
+ID     Failing case                                Severity  Fix                                   Covered by
+=====  ==========================================  ========  ====================================  ======================================
+DR-1   One real tap, x = 1, h = 0.5, R = 1. The    high      The decision-directed error is        ``workload``: CMA acquisition, then
+       CMA error raises h toward 1 while the                 ``d - y``, and both modes share the   DD on a dispersive channel, bit-exact
+       decision-directed error ``y - d`` lowers              update ``h = h + 2^-mu x sum(e x*)``  against the model, error power falling
+       it through the same update.                           (specification 3.4, 3.5).             in both phases.
+DR-2   A setting that applies at the first         medium    The mode switches after a             ``gaps`` (two seeds, the switch inside
+       boundary after its arrival lands on                   configured count of valid segments;   the run) against the gap-free
+       different segments with and without                   a packet applies at the first         ``workload`` result; ``cfg_reset``
+       gaps, so the gap run differs.                         boundary after its last word, and a   parks the stream for a mid-traffic
+                                                             mid-traffic change parks the stream.  change.
+DR-3   Segment 0 overlap steps read a corner-turn  high      Reads from a half not written since   ``core_reset`` (reset in mid-traffic,
+       half that no write has reached since                  reset return zero (specification      new stream bit-exact from its first
+       reset, and the words enter every later                4.2).                                 symbol); ``reset_x`` in the four-state
+       tap.                                                                                        simulator with unknown SRAM contents.
+DR-4   A tile makes 140 outputs per period, 12     medium    Valid only for a valid segment and    ``workload`` over many segments
+       from windows that straddle old and new                for outputs whose window lies wholly  bit-exact; the reorder's fill
+       data, so the reorder would receive 280                in the new samples; ``grad_`` has its assertion.
+       words for a 256-word half.                            own valid bit.
+DR-5   With ``rst_n`` low ``run`` is 0, so gated   high      ``run`` resets to 1 and stays high    ``reset_x`` in the four-state
+       registers never see their synchronous                 during reset.                         simulator; ``core_reset``.
+       reset and tiles can run out of phase.
+DR-6   A configuration reset alone resets the      high      Bit 31 marks a header, packets apply  ``cfg_reset`` and ``core_reset``, each
+       write pointer while the reader compares               only when complete, the parser        mid-packet with a packet in the first
+       against it; a core reset mid-packet                   resynchronizes on the next header,    cycle after the reset; the sign-off
+       decodes the rest of a packet as headers.              and the FIFO is cleared on both       crossings check.
+                                                             sides by a handshake.
+DR-7   A one-cycle gap between an SRAM read and    medium    Corner-turn SRAM clocks and reorder   ``gaps`` with single-cycle gaps,
+       its use clocks the SRAM with the read                 write clocks are gated by ``run``;    bit-identical to the gap-free run;
+       enable low, and its output is undefined.              the reorder read side has a skid      ``backpressure``.
+                                                             register.
+DR-8   ``in_ready`` falls one edge after the       medium    Each ready output is gated by the     ``core_reset`` and ``cfg_reset`` with
+       logic behind it enters reset, so one beat             synchronized reset of its domain;     the bench's check that no transfer
+       is lost; ``cfg_ready`` falls nanoseconds              the core's reader enters reset only   completes while its domain is in
+       after the core parser's reset.                        after ``cfg_ready`` is low.           reset.
+DR-9   Four 75 um tiles, three 12 um channels      high      The outline is derived from the       Outline table in the specification,
+       and three SRAM columns do not fit the                 first synthesis by stated rules,      section 8; the floorplan check script
+       planned 356 um width at 53% top                       with top utilization over the area    on the placed top.
+       utilization.                                          the tiles leave free.
+DR-10  The tile units as planned are about         medium    The units are synthesized first and   First synthesis cell counts per unit
+       35,000 to 40,000 cells, not 28,000.                   T is set to come nearest 28,000; the  and level in the run records, with the
+                                                             rest is corrected in the              T decision.
+                                                             specification.
+DR-11  The top's adapter alone is about 12,000     medium    The top's size is corrected after     First synthesis count of the top;
+       cells and fills a 12 um spine to 52%.                 synthesis; accumulators and the       placed top with its congestion map in
+                                                             broadcast register may move west.     the run records.
+DR-12  SRAM clocks taken 50 ps early spend half    medium    SRAM clock pins are balanced with     Skew script across both levels with
+       the skew budget at SS and miss hold at FF.            the other sinks; SRAM input hold at   SRAM clock pins; FF hold in sign-off
+                                                             FF is met with delay cells.           timing.
+=====  ==========================================  ========  ====================================  ======================================

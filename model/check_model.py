@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# check_model.py : hand-computed checks of the reference model
+# ===========================================================================
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import cdeq_model as cdeq
+
+results = []
+
+
+def expect(name, got, wanted):
+    results.append((name, got == wanted))
+    if got != wanted:
+        print("FAIL %s: got %r, expected %r" % (name, got, wanted))
+
+
+# rounding and saturation
+expect("rnd 2.5", cdeq.rnd(5, 1), 3)
+expect("rnd -2.5", cdeq.rnd(-5, 1), -2)
+expect("rnd -2.75", cdeq.rnd(-11, 2), -3)
+expect("rnd -1.5", cdeq.rnd(-6, 2), -1)
+expect("rnd shift 0", cdeq.rnd(-7, 0), -7)
+expect("rnd 12", cdeq.rnd(57580, 12), 14)
+expect("sat8 high", cdeq.sat(200, 8), 127)
+expect("sat8 low", cdeq.sat(-129, 8), -128)
+expect("sat8 inside", cdeq.sat(-128, 8), -128)
+expect("sat10 high", cdeq.sat(512, 10), 511)
+expect("sat16 low", cdeq.sat(-40000, 16), -32768)
+
+# dispersion FIR impulse response at T = 9
+taps = 9
+coefs = [(1, 2), (3, -4), (-5, 6), (7, 8), (127, 0)]
+symmetric = [coefs[min(k, taps - 1 - k)] for k in range(taps)]
+impulse = [(0, 0)] * 30
+impulse[10] = (32, 0)
+response = [cdeq.cd_fir(impulse, j, coefs, 0, taps) for j in range(10, 10 + taps)]
+expect("cd impulse I", response, symmetric)
+impulse[10] = (0, 32)
+response = [cdeq.cd_fir(impulse, j, coefs, 0, taps) for j in range(10, 10 + taps)]
+expect("cd impulse Q", response, [(-q, i) for i, q in symmetric])
+impulse[10] = (32, 0)
+response = [cdeq.cd_fir(impulse, j, coefs, 0x1, taps) for j in range(10, 10 + taps)]
+expect("cd mask pair 0", response, [(0, 0)] + symmetric[1:-1] + [(0, 0)])
+expect("cd mask above pairs", cdeq.cd_fir(impulse, 14, coefs, 0x30, taps), symmetric[4])
+ramp = [(31, -32)] * 30
+expect("cd saturation", cdeq.cd_fir(ramp, 20, [(127, 0)] * 5, 0, taps), (127, -128))
+
+# butterfly with the default taps passes v[j - 2] of its own polarization
+generator = random.Random(7)
+cd_x = [(generator.randint(-128, 127), generator.randint(-128, 127)) for _ in range(40)]
+cd_y = [(generator.randint(-128, 127), generator.randint(-128, 127)) for _ in range(40)]
+init = cdeq.Registers(taps).init_taps()
+row_x = [cdeq.butterfly(init[:10], cd_x, cd_y, j) for j in range(4, 40)]
+row_y = [cdeq.butterfly(init[10:], cd_x, cd_y, j) for j in range(4, 40)]
+expect("butterfly row X", row_x, cd_x[2:38])
+expect("butterfly row Y", row_y, cd_y[2:38])
+
+# slicer and errors by hand
+expect("decisions", [cdeq.decide(v) for v in (-128, -33, -32, -1, 0, 31, 32, 127)],
+       [-48, -48, -16, -16, 16, 16, 48, 48])
+expect("cma error", cdeq.cma_error((20, -10), 3379), (14, -7))
+expect("cma error saturated", cdeq.cma_error((127, 127), 3379), (-128, -128))
+expect("dd error", cdeq.dd_error((40, -33)), (8, -15))
+expect("dd error at -32", cdeq.dd_error((-32, 0)), (16, 16))
+expect("dd error full scale", cdeq.dd_error((-128, 127)), (80, -79))
+
+# gradient of (3 - 2j) conj(40 + 10j) = 100 - 110j
+window = [(0, 0)] * 10
+window[6] = (40, 10)
+terms = cdeq.gradient((3, -2), window, [(0, 0)] * 10, 8)
+expect("gradient term", terms[2], (2, -2))
+expect("gradient others", terms[:2] + terms[3:], [(0, 0)] * 9)
+window[6] = (-128, -128)
+expect("gradient saturated", cdeq.gradient((-128, -128), window, window, 8)[2], (511, 0))
+
+# packets and registers
+registers = cdeq.Registers(taps)
+parser = cdeq.PacketParser()
+stream = [0x80000230, 0x00000125, 0x00000CA0, 0x00000003, 0x00000007, 0x80000107, 0x00000001, 0x80000008]
+for word in stream:
+    for address, value in parser.feed(word):
+        registers.write(address, value)
+expect("adapt ctrl without restart bit", registers.value[cdeq.ADAPT_CTRL], 0x25)
+expect("restart pending", registers.restart, True)
+expect("radius and dd segments", (registers.value[cdeq.CMA_RADIUS], registers.value[cdeq.DD_SEGMENTS]),
+       (0xCA0, 3))
+expect("write outside the map", cdeq.CD_COEF + 7 in registers.value, False)
+expect("packet waiting", parser.idle(), False)
+
+# whole block with adaptation off and the default taps
+samples = [tuple(generator.randint(-32, 31) for _ in range(4)) for _ in range(3 * cdeq.SEGMENT)]
+off = [0x80000030, 0x00000000]
+model = cdeq.Model(taps)
+blocks = model.run(samples, {0: off})
+wanted = []
+for k in range(2):
+    for n in range(cdeq.SYMBOLS):
+        x = samples[cdeq.SEGMENT * k + 2 * n - 6] if cdeq.SEGMENT * k + 2 * n - 6 >= 0 else (0, 0, 0, 0)
+        y = samples[cdeq.SEGMENT * k + 2 * n - 5] if cdeq.SEGMENT * k + 2 * n - 5 >= 0 else (0, 0, 0, 0)
+        wanted.append(tuple(cdeq.rnd(127 * v, 5) for v in (x[0], x[1], y[2], y[3])))
+expect("segments out", len(blocks), 2)
+expect("symbol order", [s for block in blocks for s in block.symbols], wanted)
+beat = cdeq.output_beats(blocks[0])[0]
+expect("output beat fields", [(beat >> (8 * f)) & 0xFF for f in range(4)],
+       [v & 0xFF for v in blocks[0].symbols[0]])
+expect("input beat fields", cdeq.unpack_input(cdeq.pack_input(samples[:8])), samples[:8])
+
+passed = sum(1 for _, ok in results if ok)
+failed = len(results) - passed
+print("%d passed, %d failed" % (passed, failed))
+sys.exit(1 if failed else 0)
