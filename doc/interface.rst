@@ -80,7 +80,9 @@ Symbol ``n`` of segment ``k`` comes from tile ``floor(n / 64)`` and is its
 symbol ``n mod 64``, whose X value ends its window at stream sample
 ``1024k + 2n`` and whose Y value at the next sample. Segments leave in
 order, starting with segment 0 after reset. Only valid segments leave the
-block.
+block. A segment is processed while the next segment is loaded, so its last
+beat leaves only after the next segment's 128 input beats have been taken.
+A sender that ends a stream appends one segment of padding.
 
 1.3 Configuration port
 ----------------------

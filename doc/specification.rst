@@ -46,8 +46,10 @@ Stream samples before the first sample after reset are zero.
 
 A step is a clock cycle in which the global enable ``run`` is high. The tiles
 run in lockstep and take one sample each per step. A period is ``128 + o``
-steps. Its first ``o`` steps are overlap steps, in which ``in_ready`` is low,
+steps. Its first ``o`` steps are overlap steps, in which no beat is taken,
 and its last 128 steps are load steps, each of which takes one input beat.
+``in_ready`` is a register, so it rises in the last overlap step and falls
+with the last beat of the segment.
 Period ``P`` loads segment ``P`` into the corner turn while the tiles process
 segment ``P - 1``. Period 0 processes no valid segment. In step ``j`` of a
 period (0 to 127 + o) every tile takes window sample ``j``.
