@@ -56,7 +56,7 @@ Bits       Field
 ``in_valid`` may fall and rise at any time, and a beat offered while
 ``in_ready`` is low is simply held by the sender. In steady state with
 ``in_valid`` high and ``out_ready`` high, a segment takes exactly
-``128 + T + 3`` cycles (140 at T = 9).
+``128 + T + 3`` cycles (144 at T = 13).
 
 1.2 Symbol port
 ---------------

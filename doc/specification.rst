@@ -54,26 +54,27 @@ Period ``P`` loads segment ``P`` into the corner turn while the tiles process
 segment ``P - 1``. Period 0 processes no valid segment. In step ``j`` of a
 period (0 to 127 + o) every tile takes window sample ``j``.
 
-The rates at T = 9 are given in the following table.
+The rates at T = 13 are given in the following table.
 
 =================================  =======================
 Quantity                           Value
 =================================  =======================
-Overlap o                          12 samples
+Overlap o                          16 samples
 Steps per period                   140
 Input beats per period             128 (8 samples each)
-Sustained input acceptance         128 of 140 cycles
+Sustained input acceptance         128 of 144 cycles
 Symbols per segment                512 (both polarizations)
 Output beats per segment           128 (4 symbols each)
-Sustained throughput               7.31 samples per cycle
+Sustained throughput               7.11 samples per cycle
 =================================  =======================
 
 2.2 Dispersion tap count
 ------------------------
 
 The tap count T is odd and lies between 7 and 13. It is the package constant
-``CD_TAPS`` and is set once from the first synthesis (section 8). Every
-figure in this document that depends on it is given at T = 9.
+``CD_TAPS`` and was set to 13 from the first synthesis (section 8), which
+brings the tile nearest its planned 28,000 cells. Every figure in this
+document that depends on it is given at T = 13.
 
 3 Arithmetic
 ============

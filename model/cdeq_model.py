@@ -7,6 +7,7 @@ import argparse
 import sys
 from collections import deque
 
+CD_TAPS = 13
 SEGMENT = 1024
 TILES = 8
 REGION = 128
@@ -246,7 +247,7 @@ class SegmentResult:
 
 class Model:
 
-    def __init__(self, taps=9):
+    def __init__(self, taps=CD_TAPS):
         if taps % 2 == 0 or not 7 <= taps <= 13:
             raise ValueError("tap count must be odd, 7 to 13")
         self.taps = taps
@@ -421,7 +422,7 @@ def main():
     parser = argparse.ArgumentParser(description="Run the Fortepiano-CDEQ reference model on a stream.")
     parser.add_argument("input", help="input beats, one 48-digit hex word a line")
     parser.add_argument("--cfg", help="configuration words, '<segment> <word>' a line")
-    parser.add_argument("--taps", type=int, default=9, help="dispersion tap count T")
+    parser.add_argument("--taps", type=int, default=CD_TAPS, help="dispersion tap count T")
     args = parser.parse_args()
 
     samples = []

@@ -310,7 +310,7 @@ def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser(description="Write the testbench vector files from the reference model.")
     parser.add_argument("--out", default=os.path.join(root, "tests", "cases"), help="case folder")
-    parser.add_argument("--taps", type=int, default=9, help="dispersion tap count T")
+    parser.add_argument("--taps", type=int, default=cdeq.CD_TAPS, help="dispersion tap count T")
     parser.add_argument("--check", action="store_true", help="compare with the files in the case folder")
     args = parser.parse_args()
 

@@ -5,7 +5,7 @@
 package cdeq_pkg;
 
   // dispersion filter
-  localparam int CD_TAPS    = 9;
+  localparam int CD_TAPS    = 13;
   localparam int CD_COEFS   = (CD_TAPS + 1) / 2;
   localparam int CD_PAIRS   = (CD_TAPS - 1) / 2;
   localparam int OVERLAP    = CD_TAPS + 3;
@@ -18,6 +18,15 @@ package cdeq_pkg;
   localparam int GRAD_BITS  = 10;
   localparam int SUM_BITS   = 13;
   localparam int TILES      = 8;
+
+  // tile datapath
+  localparam int CD_OUT_BITS = 32;
+  localparam int RADIUS_BITS = 16;
+  localparam int TILE_CHAINS = 4;
+
+  // configuration defaults
+  localparam logic [15:0] CD_CENTRE_DEFAULT = 16'd127;
+  localparam logic [15:0] RADIUS_DEFAULT    = 16'd3379;
 
   // port widths
   localparam int SMP_BITS   = 24;

@@ -1,0 +1,284 @@
+// ===========================================================================
+// cdeq_adapter.sv : gradient sum, accumulators and tap broadcast
+// ===========================================================================
+
+module cdeq_adapter
+  import cdeq_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst,
+  input  logic                           run,
+  input  logic                           scan_en,
+  input  logic [TILES*GRAD_BUS_BITS-1:0] grad_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [TILES-1:0]               grad_row,
+  input  logic [TILES-1:0]               grad_valid,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [3:0]                     adapt_mu,
+  input  logic                           adapt_en,
+  input  logic                           adapt_restart,
+  input  logic [TAPSET_BITS-1:0]         init_taps,
+  output logic                           restart_done,
+  output logic [TAPSET_BITS-1:0]         tap_data
+);
+
+  // one field is the I or Q part of one term
+  localparam int FIELDS  = GRAD_BUS_BITS / GRAD_BITS;
+  localparam int COLUMNS = TILES / 2;
+  localparam int ROWS    = 2;
+  localparam int SHIFT   = ACC_BITS - TAP_BITS;
+
+  localparam logic [3:0] MU_DEFAULT = 4'd6;
+
+  // Taps 2 (row X, input X) and 17 (row Y, input Y) start at 1.0, so their
+  // I fields, 4 and 14 of their rows, start at 256 and 64 * 256.
+  localparam int UNITY_FIELD [ROWS] = '{4, 14};
+
+  // The tiles run in lockstep and their valid and row flags are equal, so
+  // the flags of tile 0 stand for all eight.
+  logic valid_3;
+  logic row_3;
+  logic valid_4;
+  logic row_4;
+  logic valid_5;
+
+  // ===========================================================================
+  // Step 3: pair sums at each tile column
+  // ===========================================================================
+
+  logic signed [GRAD_BITS:0] pair_sum [COLUMNS][FIELDS];
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    logic column_clk;
+
+    cdeq_clock_gate u_gate (
+      .clk     (clk),
+      .en      (run),
+      .scan_en (scan_en),
+      .gclk    (column_clk)
+    );
+
+    for (genvar f = 0; f < FIELDS; f++) begin : g_field
+      logic signed [GRAD_BITS-1:0] even_term;
+      logic signed [GRAD_BITS-1:0] odd_term;
+
+      assign even_term = grad_data[(2*c)*GRAD_BUS_BITS + f*GRAD_BITS +: GRAD_BITS];
+      assign odd_term  = grad_data[(2*c+1)*GRAD_BUS_BITS + f*GRAD_BITS +: GRAD_BITS];
+
+      logic signed [GRAD_BITS:0] value;
+
+      always_ff @(posedge column_clk) begin
+        value <= (GRAD_BITS+1)'(even_term) + (GRAD_BITS+1)'(odd_term);
+      end
+
+      assign pair_sum[c][f] = value;
+    end
+
+    if (c == 0) begin : g_flags
+      always_ff @(posedge column_clk) begin
+        if (rst) begin
+          valid_3 <= 1'b0;
+        end else begin
+          valid_3 <= grad_valid[0];
+        end
+        row_3 <= grad_row[0];
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Step 4: four-tile sums
+  // ===========================================================================
+
+  logic signed [GRAD_BITS+1:0] half_sum [2][FIELDS];
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic half_clk;
+
+    cdeq_clock_gate u_gate (
+      .clk     (clk),
+      .en      (run),
+      .scan_en (scan_en),
+      .gclk    (half_clk)
+    );
+
+    for (genvar f = 0; f < FIELDS; f++) begin : g_field
+      logic signed [GRAD_BITS+1:0] value;
+
+      always_ff @(posedge half_clk) begin
+        value <= (GRAD_BITS+2)'(pair_sum[2*h][f]) + (GRAD_BITS+2)'(pair_sum[2*h+1][f]);
+      end
+
+      assign half_sum[h][f] = value;
+    end
+
+    if (h == 0) begin : g_flags
+      always_ff @(posedge half_clk) begin
+        if (rst) begin
+          valid_4 <= 1'b0;
+        end else begin
+          valid_4 <= valid_3;
+        end
+        row_4 <= row_3;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Step 5: eight-tile sum and segment settings
+  // ===========================================================================
+
+  logic signed [SUM_BITS-1:0] total [FIELDS];
+  logic                       sum_clk;
+  logic                       first;
+  logic                       enable_next;
+  logic [3:0]                 mu_active;
+  logic                       enable_active;
+  logic                       restart_5;
+  logic [ROWS-1:0]            add_5;
+  logic [ROWS-1:0]            update_5;
+
+  cdeq_clock_gate u_sum_gate (
+    .clk     (clk),
+    .en      (run),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  for (genvar f = 0; f < FIELDS; f++) begin : g_total
+    always_ff @(posedge sum_clk) begin
+      total[f] <= SUM_BITS'(half_sum[0][f]) + SUM_BITS'(half_sum[1][f]);
+    end
+  end
+
+  // The settings of a segment are taken with its first valid gradient, which
+  // follows at least one invalid step. Late gradients of the previous segment
+  // still use the previous settings.
+  assign first       = valid_4 & ~valid_5;
+  assign enable_next = first ? adapt_en : enable_active;
+
+  always_ff @(posedge sum_clk) begin
+    if (rst) begin
+      valid_5       <= 1'b0;
+      mu_active     <= MU_DEFAULT;
+      enable_active <= 1'b1;
+      restart_5     <= 1'b0;
+      add_5         <= '0;
+      update_5      <= '0;
+    end else begin
+      valid_5 <= valid_4;
+      if (first) begin
+        mu_active     <= adapt_mu;
+        enable_active <= adapt_en;
+      end
+      restart_5 <= first & adapt_restart;
+      for (int r = 0; r < ROWS; r++) begin
+        add_5[r]    <= valid_4 & enable_next & (row_4 == r[0]);
+        update_5[r] <= valid_4 & ((enable_next & (row_4 == r[0])) | (first & adapt_restart));
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Step 6: accumulators
+  // ===========================================================================
+
+  logic signed [ACC_BITS-1:0] delta [FIELDS];
+  logic                       delta_round [FIELDS];
+  logic signed [ACC_BITS-1:0] accumulator [ROWS][FIELDS];
+
+  // rnd(S, mu) is floor(S / 2^mu) plus the bit below the cut, so S is
+  // shifted with one guard bit and that bit becomes the carry in.
+  for (genvar f = 0; f < FIELDS; f++) begin : g_delta
+    logic signed [ACC_BITS:0] extended;
+    logic signed [ACC_BITS:0] shifted;
+
+    assign extended       = {ACC_BITS'(total[f]), 1'b0};
+    assign shifted        = extended >>> mu_active;
+    assign delta[f]       = shifted[ACC_BITS:1];
+    assign delta_round[f] = shifted[0];
+  end
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+    logic row_clk;
+
+    cdeq_clock_gate u_gate (
+      .clk     (clk),
+      .en      (run & (rst | update_5[r])),
+      .scan_en (scan_en),
+      .gclk    (row_clk)
+    );
+
+    for (genvar f = 0; f < FIELDS; f++) begin : g_field
+      logic signed [ACC_BITS-1:0] base;
+      logic signed [ACC_BITS:0]   sum;
+      logic signed [TAP_BITS-1:0] initial_tap;
+      logic signed [ACC_BITS-1:0] value;
+
+      assign initial_tap = init_taps[(FIELDS*r + f)*TAP_BITS +: TAP_BITS];
+      assign base        = restart_5 ? {initial_tap, SHIFT'(0)} : value;
+      assign sum         = (ACC_BITS+1)'(base)
+                         + (add_5[r] ? (ACC_BITS+1)'(delta[f]) : '0)
+                         + (ACC_BITS+1)'(add_5[r] & delta_round[f]);
+
+      always_ff @(posedge row_clk) begin
+        if (rst) begin
+          value <= (f == UNITY_FIELD[r]) ? ACC_BITS'(256 << SHIFT) : '0;
+        end else if (sum[ACC_BITS] != sum[ACC_BITS-1]) begin
+          value <= {sum[ACC_BITS], {(ACC_BITS-1){~sum[ACC_BITS]}}};
+        end else begin
+          value <= sum[ACC_BITS-1:0];
+        end
+      end
+
+      assign accumulator[r][f] = value;
+    end
+  end
+
+  // ===========================================================================
+  // Step 7: broadcast register
+  // ===========================================================================
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_broadcast
+    logic broadcast_clk;
+
+    cdeq_clock_gate u_gate (
+      .clk     (clk),
+      .en      (run),
+      .scan_en (scan_en),
+      .gclk    (broadcast_clk)
+    );
+
+    for (genvar f = 0; f < FIELDS; f++) begin : g_field
+      logic [TAP_BITS:0]   rounded;
+      logic [TAP_BITS-1:0] value;
+
+      // Only the positive end can overflow: 511 rounds up to 512.
+      assign rounded = {accumulator[r][f][ACC_BITS-1], accumulator[r][f][ACC_BITS-1:SHIFT]}
+                     + (TAP_BITS+1)'(accumulator[r][f][SHIFT-1]);
+
+      always_ff @(posedge broadcast_clk) begin
+        if (rst) begin
+          value <= (f == UNITY_FIELD[r]) ? TAP_BITS'(256) : '0;
+        end else if (rounded[TAP_BITS] != rounded[TAP_BITS-1]) begin
+          value <= {1'b0, {(TAP_BITS-1){1'b1}}};
+        end else begin
+          value <= rounded[TAP_BITS-1:0];
+        end
+      end
+
+      assign tap_data[(FIELDS*r + f)*TAP_BITS +: TAP_BITS] = value;
+    end
+
+    if (r == 0) begin : g_done
+      always_ff @(posedge broadcast_clk) begin
+        if (rst) begin
+          restart_done <= 1'b0;
+        end else begin
+          restart_done <= restart_5;
+        end
+      end
+    end
+  end
+
+endmodule
