@@ -60,7 +60,7 @@ The rates at T = 13 are given in the following table.
 Quantity                           Value
 =================================  =======================
 Overlap o                          16 samples
-Steps per period                   140
+Steps per period                   144
 Input beats per period             128 (8 samples each)
 Sustained input acceptance         128 of 144 cycles
 Symbols per segment                512 (both polarizations)
