@@ -110,3 +110,28 @@ FORCE:
 
 # Top layout stages
 -include flow/top.mk
+
+# ---------------------------------------------------------------------------
+# Floorplan and scan checks
+# ---------------------------------------------------------------------------
+
+OPENROAD ?= openroad
+
+# MISS_FAILS=1 turns the top's known utilization shortfall into a failure.
+MISS_FAILS ?= 0
+
+.PHONY: check-floorplan-tile check-floorplan-top check-faults
+
+check-floorplan-tile: $(TILE)/place.odb
+	FLOORPLAN_LEVEL=tile FLOORPLAN_DEF=$(TILE)/place.def FLOORPLAN_NETLIST=$(TILE)/synth.v \
+		$(OPENROAD) -exit scripts/check_floorplan.tcl
+	python3 scripts/slvt_share.py $(TILE)/place.def
+
+check-floorplan-top: $(TOP)/place.odb
+	FLOORPLAN_LEVEL=top FLOORPLAN_DEF=$(TOP)/place.def FLOORPLAN_NETLIST=$(TOP)/synth.v \
+		FLOORPLAN_TILE_LEF=$(TILE)/views/cdeq_tile.lef FLOORPLAN_MISS_FAILS=$(MISS_FAILS) \
+		$(OPENROAD) -exit scripts/check_floorplan.tcl
+	python3 scripts/slvt_share.py $(TOP)/place.def
+
+check-faults:
+	OPENROAD=$(OPENROAD) BUILD=$(BUILD) tests/run_check_faults.sh
