@@ -36,13 +36,17 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# sample, configuration and tap inputs
-set ports [get_ports {rst smp_* cd_* ctl_* tap_data*}]
+# sample and configuration inputs
+set ports [get_ports {rst smp_* cd_* ctl_*}]
 set_input_delay {*}$outside -max 300 $ports
 set_input_delay {*}$outside -min 0   $ports
 
+# tap broadcast, one register in the spine for all eight tiles
+set_input_delay {*}$outside -max 600 [get_ports tap_data*]
+set_input_delay {*}$outside -min 0   [get_ports tap_data*]
+
 # global enable
-set_input_delay {*}$outside -max 250 [get_ports run]
+set_input_delay {*}$outside -max 350 [get_ports run]
 set_input_delay {*}$outside -min 0   [get_ports run]
 
 # gradient outputs

@@ -213,7 +213,7 @@ Port                Dir  Width   Function                                       
 ==================  ===  ======  =============================================  ===========
 ``clk``             in   1       core clock
 ``rst``             in   1       synchronous reset, active high                 input 0.30
-``run``             in   1       global enable                                  input 0.25
+``run``             in   1       global enable                                  input 0.35
 ``smp_data``        in   24      window sample, fields as on ``in_data``        input 0.30
 ``smp_valid``       in   1       sample in the new region of a valid segment    input 0.30
 ``smp_first``       in   1       first sample of a period (j = 0)               input 0.30
@@ -223,7 +223,7 @@ Port                Dir  Width   Function                                       
                                  ``smp_first``
 ``ctl_mode``        in   1       0 CMA, 1 decision-directed                     input 0.30
 ``ctl_radius``      in   16      CMA radius R                                   input 0.30
-``tap_data``        in   400     broadcast taps, tap i at ``[20i +: 20]``       input 0.30
+``tap_data``        in   400     broadcast taps, tap i at ``[20i +: 20]``       input 0.60
 ``grad_data``       out  200     gradient terms, term 5p + k at ``[20(5p+k) +: 20]``  output 0.35
 ``grad_row``        out  1       0 row X, 1 row Y                               output 0.35
 ``grad_valid``      out  1       gradient of a valid output                     output 0.35

@@ -343,3 +343,64 @@ budget of 2.5% is shared as 1.0% in the tile and 1.5% at the top, counting
 2.0 mW per SRAM.
 
 The outline derivation from the first synthesis is given in section 8.
+
+7 Budgets
+=========
+
+The budgets of the paths that cross the tile boundary are set at SS, 100 C,
+with 5% OCV and 25 ps setup uncertainty. The tile's port budgets follow from
+them and count from the mean clock arrival at the tile's port registers, as
+the following table shows.
+
+=================================  ===========================================  ============
+Path                               Top share                                    Tile budget
+=================================  ===========================================  ============
+``run`` copy to clock-gate enable  95 ps clock to output, 150 ps of wire and     input 350 ps
+                                   buffers to the tile pin, 100 ps margin
+Broadcast register to tap input    95 ps, 330 ps of wire and buffers to the     input 600 ps
+register                           farthest tile, 175 ps margin
+Window sample, coefficients and    95 ps from a register in the same column,    input 300 ps
+controls to their input registers  wire to the pin
+Gradient port register to pair     200 ps 11-bit add, 40 ps wire, 40 ps setup,  output 350 ps
+sum                                25 ps uncertainty, 45 ps margin
+Soft output to the reorder word    wire, 40 ps setup, 25 ps uncertainty         output 300 ps
+=================================  ===========================================  ============
+
+The tile's own share of each path is then short: its tap input register and
+the gate enables of ``run`` sit close to the pins. Flat timing through both
+levels, at SS and FF, holds the real paths to setup and hold with no
+exception.
+
+8 Outline derivation
+====================
+
+The outline was derived from the first synthesis at T = 13 by the rules of
+the plan: tile utilization is tile cell area over tile core area, and top
+utilization is top cell area plus 12 x 280.9 um2 of SRAM over the core area
+that the tile footprints leave free. The figures are given in the following
+table.
+
+===================================  ======================================
+Quantity                             Value
+===================================  ======================================
+Tile cells, area                     25,330 cells, 3,541 um2
+Tile core at 58%                     72.95 x 83.70 um (6,106 um2)
+Tile die                             75.11 x 85.86 um
+Spine height                         10.80 um
+Channels between tile columns        8.64 um
+West end                             26.46 um (two SRAM columns and their
+                                     logic channel)
+East end                             14.36 um (reorder logic and one SRAM
+                                     column)
+Core margin                          1.08 um
+Top height H                         184.68 um
+Top width W = 2H                     369.36 um
+Top cells, area                      21,321 cells, 3,234 um2 without SRAMs
+Core left free by the tiles          15,427 um2
+Top utilization                      42.8%
+===================================  ======================================
+
+The top utilization lies below the planned 53% because the top has fewer
+standard cells than the 2:1 outline leaves room for, once the tiles, the
+spine and the channels are fixed. The outline is not padded to reach the
+planned figure, and the shortfall is listed as an open item.

@@ -29,7 +29,12 @@ reason = "scan flip-flops are swapped in and stitched by location after synthesi
 [[timing.port]]
 name      = "run"
 modes     = ["func"]
-input_ns  = [0.0, 0.25]
+input_ns  = [0.0, 0.35]
+
+[[timing.port]]
+name      = "tap_data*"
+modes     = ["func"]
+input_ns  = [0.0, 0.60]
 
 [[timing.port]]
 name      = "grad_*"

@@ -1,0 +1,167 @@
+# ===========================================================================
+# macros.tcl : tiles, SRAM columns, halos and tap cells
+# ===========================================================================
+
+set core       [$block getCoreArea]
+set core_left  [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_low   [expr {double([$core yMin]) / $dbu}]
+set core_top   [expr {double([$core yMax]) / $dbu}]
+set spine_low  [expr {$core_low + $tile_height}]
+set spine_top  [expr {$spine_low + $spine}]
+
+proc instances_of {master} {
+    lsearch -all -inline -exact -index 1 \
+        [lmap inst [[ord::get_db_block] getInsts] {list $inst [[$inst getMaster] getName]}] $master
+}
+
+proc place_fixed {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+}
+
+# ---------------------------------------------------------------------------
+# Tiles
+# ---------------------------------------------------------------------------
+
+proc least_multiple {a b} {
+    set x $a
+    set y $b
+    while {$y} {
+        lassign [list $y [expr {$x % $y}]] x y
+    }
+    expr {$a / $x * $b}
+}
+
+# A tile stands on a row and on a site, and its pins stay on the tracks of
+# their vertical layers, so its x is a multiple of all these pitches.
+set grid [expr {round($site_width * $dbu)}]
+foreach mterm [$tile_master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {[$layer getDirection] eq "VERTICAL"} {
+                set grid [least_multiple $grid [$layer getPitch]]
+            }
+        }
+    }
+}
+
+# Tile t stands in column t / 2, in the north row when t is even. The south
+# row is mirrored, so every tile's pins face the spine.
+set tiles [instances_of $tile_cell]
+if {[llength $tiles] != 8} {
+    error "macros: [llength $tiles] tiles in the netlist, not 8"
+}
+foreach entry $tiles {
+    set inst [lindex $entry 0]
+    if {![regexp {_(\d+)$} [$inst getName] -> tile]} {
+        error "macros: no tile number in [$inst getName]"
+    }
+    set x [expr {$core_left + $west_width + ($tile / 2) * ($tile_width + $channel)}]
+    set x [expr {double(round(ceil($x * $dbu / $grid - 1e-6)) * $grid) / $dbu}]
+    if {$tile % 2 == 0} {
+        place_fixed $inst $x $spine_top R0
+    } else {
+        place_fixed $inst $x $core_low MX
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Corner-turn SRAMs, west
+# ---------------------------------------------------------------------------
+
+# Banks b and b + 4 take the same write lane, so they face each other across
+# the logic channel. The columns stand flush with the north and west core
+# edges, and the configuration logic takes the corner below them.
+proc bank_of {inst} {
+    regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank
+    return $bank
+}
+
+set banks {}
+foreach entry [instances_of $sram_cell] {
+    set inst [lindex $entry 0]
+    if {[string match u_corner_turn.* [$inst getName]]} {
+        lappend banks [list [bank_of $inst] $inst]
+    }
+}
+if {[llength $banks] != 8} {
+    error "macros: [llength $banks] corner-turn banks, not 8"
+}
+foreach entry $banks {
+    lassign $entry bank inst
+    set y [expr {$core_top - ($bank % 4 + 1) * $sram_height}]
+    if {$bank < 4} {
+        place_fixed $inst $core_left $y MY
+    } else {
+        place_fixed $inst [expr {$core_left + $sram_width + $west_channel}] $y R0
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Reorder SRAMs, east
+# ---------------------------------------------------------------------------
+
+# Two banks stand above the spine and two below, flush with the east core
+# edge, so that the output registers and pins meet the spine between them.
+set banks {}
+foreach entry [instances_of $sram_cell] {
+    set inst [lindex $entry 0]
+    if {[string match u_reorder.* [$inst getName]]} {
+        lappend banks [list [bank_of $inst] $inst]
+    }
+}
+if {[llength $banks] != 4} {
+    error "macros: [llength $banks] reorder banks, not 4"
+}
+set x [expr {$core_right - $sram_width}]
+foreach entry $banks {
+    lassign $entry bank inst
+    if {$bank < 2} {
+        set y [expr {$spine_top + $macro_halo_y + (1 - $bank) * $sram_height}]
+    } else {
+        set y [expr {$spine_low - $macro_halo_y - ($bank - 1) * $sram_height}]
+    }
+    place_fixed $inst $x $y R0
+}
+
+# ---------------------------------------------------------------------------
+# Macro checks
+# ---------------------------------------------------------------------------
+
+# Every macro lies inside the core and overlaps no other, and every tile
+# stands on the placement grid.
+set row_height [expr {round($site_height * $dbu)}]
+set boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left low right top
+    puts [format "macros: %-40s %-3s at %8.3f %8.3f" $name [$inst getOrient] \
+        [expr {double($left) / $dbu}] [expr {double($low) / $dbu}]]
+
+    if {$left < [$core xMin] || $low < [$core yMin] || $right > [$core xMax] || $top > [$core yMax]} {
+        error "macros: $name lies outside the core"
+    }
+    foreach other $boxes {
+        lassign $other other_name other_left other_low other_right other_top
+        if {$left < $other_right && $other_left < $right && $low < $other_top && $other_low < $top} {
+            error "macros: $name overlaps $other_name"
+        }
+    }
+    if {[[$inst getMaster] getName] eq $tile_cell && ($left % $grid || ($low - [$core yMin]) % $row_height)} {
+        error "macros: $name stands off the placement grid"
+    }
+    lappend boxes [list $name $left $low $right $top]
+}
+
+# ---------------------------------------------------------------------------
+# Rows and tap cells
+# ---------------------------------------------------------------------------
+
+# Rows keep a halo from every macro. Each row piece, however short, ends in
+# tap cells, so the short rows of the channels keep their taps.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y

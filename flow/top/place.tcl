@@ -1,0 +1,104 @@
+# ===========================================================================
+# place.tcl : timing-driven placement, repair and reports of the top
+# ===========================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------------------
+# Global placement
+# ---------------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# ---------------------------------------------------------------------------
+# Electrical and timing repair
+# ---------------------------------------------------------------------------
+
+# scan_en is held by case analysis in this mode, and still needs a tree.
+estimate_parasitics -placement
+repair_design -case_ports
+
+# The spine nets cross the die, and the slew buffers of the electrical
+# repair are too slow for them at SS.
+repair_timing -setup
+
+# ---------------------------------------------------------------------------
+# Legal placement
+# ---------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# ---------------------------------------------------------------------------
+# Timing reports
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set tiles [get_cells -filter "ref_name == $tile_cell" *]
+set run_pins [get_pins [lmap tile $tiles { string cat [get_full_name $tile]/run }]]
+set tap_pins [get_pins [lmap tile $tiles { string cat [get_full_name $tile]/tap_data* }]]
+
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} \
+    -digits 1 > $reports/place_worst.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $reports/place_worst.rpt
+
+# One path to the run pin of every tile, and the worst broadcast paths
+report_checks -to $run_pins -path_delay max -group_path_count 8 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -digits 1 > $reports/place_run.rpt
+report_checks -to $tap_pins -path_delay max -group_path_count 8 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -digits 1 > $reports/place_tap_data.rpt
+
+set summary $reports/place_summary.rpt
+file delete $summary
+tee -file $summary -append {report_worst_slack -max -digits 1}
+tee -file $summary -append {report_wns -digits 1}
+tee -file $summary -append {report_tns -digits 1}
+tee -file $summary -append {report_worst_slack -min -digits 1}
+tee -file $summary -append {report_design_area}
+tee -file $summary -append {report_check_types -max_slew -max_capacitance -max_fanout}
+
+# ---------------------------------------------------------------------------
+# Utilization and threshold voltages
+# ---------------------------------------------------------------------------
+
+# Top cells and the SRAMs over the core area that the tile footprints
+# leave free, with tap cells left out.
+set cell_area  0.0
+set cell_count 0
+set slvt_count 0
+set sram_count 0
+set tile_area  0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master getName] eq $tile_cell} {
+        set tile_area [expr {$tile_area + $area}]
+    } elseif {[$master getName] eq $sram_cell} {
+        incr sram_count
+    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+        set cell_area [expr {$cell_area + $area}]
+        incr cell_count
+        if {[string match *_SL [$master getName]]} {
+            incr slvt_count
+        }
+    }
+}
+set core [$block getCoreArea]
+set free_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu - $tile_area}]
+set used_area [expr {$cell_area + $sram_count * $sram_area}]
+
+set figures [open $reports/place_utilization.rpt w]
+puts $figures [format "%-32s %10d" "top cells" $cell_count]
+puts $figures [format "%-32s %10.1f %%" "SLVT cells" [expr {100.0 * $slvt_count / $cell_count}]]
+puts $figures [format "%-32s %10.1f um2" "top cell area" $cell_area]
+puts $figures [format "%-32s %10.1f um2" "SRAMs ($sram_count x $sram_area um2)" [expr {$sram_count * $sram_area}]]
+puts $figures [format "%-32s %10.1f um2" "core left free by the tiles" $free_area]
+puts $figures [format "%-32s %10.1f %%" "utilization" [expr {100.0 * $used_area / $free_area}]]
+close $figures
+puts "place: [read_text $reports/place_utilization.rpt]"

@@ -1,0 +1,27 @@
+# ===========================================================================
+# reserve.tcl : M7 bands kept free for chip routes
+# ===========================================================================
+
+# One third of the M7 tracks, in vertical bands at an even pitch, is
+# blocked for the top's own routes and left to the chip. Band edges lie
+# halfway between tracks.
+set layer  [[[ord::get_db] getTech] findLayer $reserve_layer]
+set die    [$block getDieArea]
+lassign [[$block findTrackGrid $layer] getGridPatternX 0] first count step
+
+set band_tracks  [expr {round($reserve_pitch * $reserve_share * $dbu / $step)}]
+set pitch_tracks [expr {round($reserve_pitch * $dbu / $step)}]
+set bands [expr {$count / $pitch_tracks}]
+set start [expr {($count - $bands * $pitch_tracks) / 2 + ($pitch_tracks - $band_tracks) / 2}]
+
+set reserved_bands {}
+for {set band 0} {$band < $bands} {incr band} {
+    set low  [expr {$first + ($start + $band * $pitch_tracks) * $step - $step / 2}]
+    set high [expr {$low + $band_tracks * $step}]
+    odb::dbObstruction_create $block $layer $low [$die yMin] $high [$die yMax]
+    lappend reserved_bands [list $low $high]
+}
+
+puts [format "reserve: %d bands of %d tracks on %s every %d tracks, %d of %d tracks (%.1f%%)" \
+    $bands $band_tracks $reserve_layer $pitch_tracks [expr {$bands * $band_tracks}] $count \
+    [expr {100.0 * $bands * $band_tracks / $count}]]
