@@ -69,7 +69,8 @@
   "spec": "doc/specification.rst",
   "model": "model/cdeq_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "cdeq_tile"
   ],
   "platform": "asap7",
   "flow": {
