@@ -61,11 +61,10 @@ module cdeq_adapter
     for (genvar f = 0; f < FIELDS; f++) begin : g_field
       logic signed [GRAD_BITS-1:0] even_term;
       logic signed [GRAD_BITS-1:0] odd_term;
+      logic signed [GRAD_BITS:0]   value;
 
       assign even_term = grad_data[(2*c)*GRAD_BUS_BITS + f*GRAD_BITS +: GRAD_BITS];
       assign odd_term  = grad_data[(2*c+1)*GRAD_BUS_BITS + f*GRAD_BITS +: GRAD_BITS];
-
-      logic signed [GRAD_BITS:0] value;
 
       always_ff @(posedge column_clk) begin
         value <= (GRAD_BITS+1)'(even_term) + (GRAD_BITS+1)'(odd_term);
@@ -130,13 +129,15 @@ module cdeq_adapter
 
   logic signed [SUM_BITS-1:0] total [FIELDS];
   logic                       sum_clk;
+  logic [3:0]                 mu_held;
+  logic                       enable_held;
+  logic                       restart_held;
   logic                       first;
+  logic                       restart_now;
   logic                       enable_next;
   logic [3:0]                 mu_active;
   logic                       enable_active;
-  logic                       restart_5;
   logic [ROWS-1:0]            add_5;
-  logic [ROWS-1:0]            update_5;
 
   cdeq_clock_gate u_sum_gate (
     .clk     (clk),
@@ -146,35 +147,46 @@ module cdeq_adapter
   );
 
   for (genvar f = 0; f < FIELDS; f++) begin : g_total
+    logic signed [SUM_BITS-1:0] value;
+
     always_ff @(posedge sum_clk) begin
-      total[f] <= SUM_BITS'(half_sum[0][f]) + SUM_BITS'(half_sum[1][f]);
+      value <= SUM_BITS'(half_sum[0][f]) + SUM_BITS'(half_sum[1][f]);
     end
+
+    assign total[f] = value;
   end
 
   // The settings of a segment are taken with its first valid gradient, which
   // follows at least one invalid step. Late gradients of the previous segment
-  // still use the previous settings.
+  // still use the previous settings. The settings change only at a boundary,
+  // many steps before that gradient, so a local copy one step late serves and
+  // keeps the wire from the configuration registers out of the fan-out.
   assign first       = valid_4 & ~valid_5;
-  assign enable_next = first ? adapt_en : enable_active;
+  assign restart_now = first & restart_held;
+  assign enable_next = first ? enable_held : enable_active;
+
+  always_ff @(posedge sum_clk) begin
+    mu_held      <= adapt_mu;
+    enable_held  <= adapt_en;
+    restart_held <= adapt_restart;
+  end
 
   always_ff @(posedge sum_clk) begin
     if (rst) begin
       valid_5       <= 1'b0;
       mu_active     <= MU_DEFAULT;
       enable_active <= 1'b1;
-      restart_5     <= 1'b0;
       add_5         <= '0;
-      update_5      <= '0;
+      restart_done  <= 1'b0;
     end else begin
-      valid_5 <= valid_4;
+      valid_5      <= valid_4;
+      restart_done <= restart_now;
       if (first) begin
-        mu_active     <= adapt_mu;
-        enable_active <= adapt_en;
+        enable_active <= enable_held;
+        mu_active     <= mu_held;
       end
-      restart_5 <= first & adapt_restart;
       for (int r = 0; r < ROWS; r++) begin
-        add_5[r]    <= valid_4 & enable_next & (row_4 == r[0]);
-        update_5[r] <= valid_4 & ((enable_next & (row_4 == r[0])) | (first & adapt_restart));
+        add_5[r] <= valid_4 & enable_next & (row_4 == r[0]);
       end
     end
   end
@@ -199,31 +211,33 @@ module cdeq_adapter
     assign delta_round[f] = shifted[0];
   end
 
+  // A restart loads the initial taps into both rows one step before the
+  // first gradient of its segment is added, which keeps them out of the
+  // adder path. No update is due in that step, because the first gradient
+  // follows an invalid one.
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     logic row_clk;
 
     cdeq_clock_gate u_gate (
       .clk     (clk),
-      .en      (run & (rst | update_5[r])),
+      .en      (run & (rst | restart_now | add_5[r])),
       .scan_en (scan_en),
       .gclk    (row_clk)
     );
 
     for (genvar f = 0; f < FIELDS; f++) begin : g_field
-      logic signed [ACC_BITS-1:0] base;
       logic signed [ACC_BITS:0]   sum;
-      logic signed [TAP_BITS-1:0] initial_tap;
       logic signed [ACC_BITS-1:0] value;
 
-      assign initial_tap = init_taps[(FIELDS*r + f)*TAP_BITS +: TAP_BITS];
-      assign base        = restart_5 ? {initial_tap, SHIFT'(0)} : value;
-      assign sum         = (ACC_BITS+1)'(base)
-                         + (add_5[r] ? (ACC_BITS+1)'(delta[f]) : '0)
-                         + (ACC_BITS+1)'(add_5[r] & delta_round[f]);
+      assign sum = (ACC_BITS+1)'(value)
+                 + (ACC_BITS+1)'(delta[f])
+                 + (ACC_BITS+1)'(delta_round[f]);
 
       always_ff @(posedge row_clk) begin
         if (rst) begin
           value <= (f == UNITY_FIELD[r]) ? ACC_BITS'(256 << SHIFT) : '0;
+        end else if (restart_now) begin
+          value <= {init_taps[(FIELDS*r + f)*TAP_BITS +: TAP_BITS], SHIFT'(0)};
         end else if (sum[ACC_BITS] != sum[ACC_BITS-1]) begin
           value <= {sum[ACC_BITS], {(ACC_BITS-1){~sum[ACC_BITS]}}};
         end else begin
@@ -239,12 +253,16 @@ module cdeq_adapter
   // Step 7: broadcast register
   // ===========================================================================
 
+  // The broadcast register holds in the step after a restart has loaded the
+  // accumulators, so that the initial taps alone are never broadcast. It
+  // then shows what it would have shown without the early load, because no
+  // update was due in the step of the load.
   for (genvar r = 0; r < ROWS; r++) begin : g_broadcast
     logic broadcast_clk;
 
     cdeq_clock_gate u_gate (
       .clk     (clk),
-      .en      (run),
+      .en      (run & (rst | ~restart_done)),
       .scan_en (scan_en),
       .gclk    (broadcast_clk)
     );
@@ -268,16 +286,6 @@ module cdeq_adapter
       end
 
       assign tap_data[(FIELDS*r + f)*TAP_BITS +: TAP_BITS] = value;
-    end
-
-    if (r == 0) begin : g_done
-      always_ff @(posedge broadcast_clk) begin
-        if (rst) begin
-          restart_done <= 1'b0;
-        end else begin
-          restart_done <= restart_5;
-        end
-      end
     end
   end
 

@@ -76,7 +76,6 @@ module cdeq_cfg_regs
   logic       rst_d1;
   logic       rst_d2;
   logic [1:0] clear_history;
-  logic       reset_request;
   logic       clear_seen;
   logic       clear_raise;
   logic       clear_lower;
@@ -84,11 +83,12 @@ module cdeq_cfg_regs
 
   // A reset raises core_clear only after core_clear has been low for three
   // cycles, so that the receiver always sees the low of a handshake that has
-  // just ended. reset_request holds a reset of one or two cycles until then.
-  // The term with rst_d1 and rst_d2 starts a handshake from any state once a
-  // reset has lasted three cycles, as at power-up.
+  // just ended. A short reset inside that window needs no handshake, because
+  // the receiver still holds cfg_ready low and the FIFO is empty. The term
+  // with rst_d1 and rst_d2 starts from any state once a reset has lasted
+  // three cycles, as at power-up.
   assign clear_raise = (rst & rst_d1 & rst_d2)
-                     | ((rst | reset_request) & ~core_clear & ~clear_history[0] & ~clear_history[1])
+                     | (rst & ~core_clear & ~clear_history[0] & ~clear_history[1])
                      | rx_clear_sync;
   assign clear_lower = core_clear & clear_seen & ~rx_clear_sync & ~rst;
 
@@ -96,7 +96,6 @@ module cdeq_cfg_regs
     rst_d1        <= rst;
     rst_d2        <= rst_d1;
     clear_history <= {clear_history[0], core_clear};
-    reset_request <= rst | (reset_request & ~core_clear);
     core_clear    <= clear_raise | (core_clear & ~clear_lower);
     clear_seen    <= core_clear & ~clear_lower & (clear_seen | rx_clear_sync);
   end
@@ -119,8 +118,11 @@ module cdeq_cfg_regs
   logic [31:0]          fifo_word;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // A word is read only into an empty word register, one word in two cycles,
+  // which is faster than the port can deliver and keeps the parser out of
+  // the pointer path.
   assign fifo_word = fifo_words[32*rptr_bin[2:0] +: 32];
-  assign pop = reader_run && fifo_rptr != wptr_sync && (!word_valid || word_taken);
+  assign pop = reader_run && fifo_rptr != wptr_sync && !word_valid;
 
   always_comb begin
     rptr_bin_next = rptr_bin;
@@ -148,11 +150,18 @@ module cdeq_cfg_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      word_header <= fifo_word[31];
-      word_data   <= fifo_word[DATA_BITS-1:0];
-    end
+  logic word_clk;
+
+  cdeq_clock_gate u_word_gate (
+    .clk     (clk),
+    .en      (pop),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_header <= fifo_word[31];
+    word_data   <= fifo_word[DATA_BITS-1:0];
   end
 
   // ===========================================================================
@@ -171,6 +180,7 @@ module cdeq_cfg_regs
   logic                 pending;
   logic                 restart_flag;
   logic                 apply;
+  logic                 restart_now;
   logic [DATA_BITS-1:0] slot_data [DEPTH];
 
   // hit flags, one per register, decoded from the header
@@ -181,17 +191,18 @@ module cdeq_cfg_regs
   logic                 hit_radius;
   logic                 hit_dd;
 
-  assign apply = boundary & pending;
+  assign apply       = boundary & pending;
+  assign restart_now = apply & restart_flag;
 
   // While a restart waits for its first gradient no packet is committed, so
   // that the restart loads the initial taps of its own boundary. A restart
   // applied in this very step blocks a commit too.
-  assign commit_block = adapt_restart | (apply & restart_flag);
+  assign commit_block = adapt_restart | restart_now;
 
   assign is_header  = word_valid & word_header;
   assign is_data    = word_valid & ~word_header & packet_open;
   assign is_last    = is_data && index == last_index;
-  assign commit     = is_last & ~commit_block;
+  assign commit     = is_last & ~commit_block & reader_run;
   assign word_taken = word_valid & ~(is_last & commit_block);
 
   always_ff @(posedge clk) begin
@@ -234,7 +245,8 @@ module cdeq_cfg_regs
   // Each data word is kept in the slot given by the low address bits of its
   // register, so every register reads one fixed slot at the commit.
   for (genvar s = 0; s < DEPTH; s++) begin : g_slot
-    logic slot_clk;
+    logic                 slot_clk;
+    logic [DATA_BITS-1:0] value;
 
     cdeq_clock_gate u_gate (
       .clk     (clk),
@@ -242,8 +254,6 @@ module cdeq_cfg_regs
       .scan_en (scan_en),
       .gclk    (slot_clk)
     );
-
-    logic [DATA_BITS-1:0] value;
 
     always_ff @(posedge slot_clk) begin
       value <= word_data;
@@ -264,7 +274,8 @@ module cdeq_cfg_regs
   logic [15:0]         dd_reg;
 
   for (genvar m = 0; m < CD_COEFS; m++) begin : g_coef
-    logic coef_clk;
+    logic        coef_clk;
+    logic [15:0] value;
 
     cdeq_clock_gate u_gate (
       .clk     (clk),
@@ -272,8 +283,6 @@ module cdeq_cfg_regs
       .scan_en (scan_en),
       .gclk    (coef_clk)
     );
-
-    logic [15:0] value;
 
     always_ff @(posedge coef_clk) begin
       if (rst) begin
@@ -287,7 +296,8 @@ module cdeq_cfg_regs
   end
 
   for (genvar i = 0; i < INIT_TAPS; i++) begin : g_tap
-    logic tap_clk;
+    logic        tap_clk;
+    logic [19:0] value;
 
     cdeq_clock_gate u_gate (
       .clk     (clk),
@@ -295,8 +305,6 @@ module cdeq_cfg_regs
       .scan_en (scan_en),
       .gclk    (tap_clk)
     );
-
-    logic [19:0] value;
 
     always_ff @(posedge tap_clk) begin
       if (rst) begin
@@ -443,7 +451,7 @@ module cdeq_cfg_regs
   always_ff @(posedge clk) begin
     if (rst) begin
       adapt_restart <= 1'b0;
-    end else if (apply && restart_flag) begin
+    end else if (restart_now) begin
       adapt_restart <= 1'b1;
     end else if (restart_done) begin
       adapt_restart <= 1'b0;
@@ -452,19 +460,19 @@ module cdeq_cfg_regs
 
   // segment index and mode
   logic [15:0] next_index;
-  logic [15:0] index_base;
+  logic [15:0] index_after;
 
-  assign index_base = (apply && restart_flag) ? 16'd0 : next_index;
+  assign index_after = next_index + {15'd0, ~&next_index};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       next_index <= 16'd0;
       ctl_mode   <= 1'b0;
     end else if (boundary && seg_valid) begin
-      next_index <= index_base + {15'd0, index_base != 16'hFFFF};
-      ctl_mode   <= index_base >= dd_reg;
-    end else if (boundary) begin
-      next_index <= index_base;
+      next_index <= restart_now ? 16'd1 : index_after;
+      ctl_mode   <= restart_now ? dd_reg == 16'd0 : next_index >= dd_reg;
+    end else if (restart_now) begin
+      next_index <= 16'd0;
     end
   end
 

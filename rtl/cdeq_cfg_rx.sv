@@ -62,21 +62,22 @@ module cdeq_cfg_rx (
 
   clear_state_t state;
   clear_state_t state_next;
-  logic [1:0]   confirm;
-  logic [1:0]   confirm_next;
+  logic [2:0]   confirm;
+  logic [2:0]   confirm_next;
   logic         pointer_clear;
 
   // rx_clear falls only after core_clear has been seen high in three
   // successive cycles. A shorter run can be the tail of the previous
-  // handshake, after which the reader may already be running.
-  assign confirm_next = (state == HOLD && core_clear_sync && !cfg_rst) ? confirm + {1'b0, confirm != 2'd3} : 2'd0;
-  assign pointer_clear = (state == HOLD) && core_clear_sync && !cfg_rst && confirm != 2'd0;
+  // handshake, after which the reader may already be running. Bit k of
+  // confirm is set after k + 1 such cycles.
+  assign confirm_next  = {3{state == HOLD && core_clear_sync}} & {confirm[1:0], 1'b1};
+  assign pointer_clear = (state == HOLD) && core_clear_sync && confirm[0];
 
   always_comb begin
     state_next = state;
     case (state)
       RUN:     if (core_clear_sync) state_next = HOLD;
-      HOLD:    if (confirm == 2'd3) state_next = RELEASE;
+      HOLD:    if (confirm[2]) state_next = RELEASE;
       RELEASE: if (!core_clear_sync) state_next = RUN;
       default: state_next = HOLD;
     endcase
@@ -123,6 +124,8 @@ module cdeq_cfg_rx (
     ready_reg <= (state_next == RUN) && !full_next;
   end
 
+  // cfg_ready also falls in the cycle in which core_clear is seen, one cycle
+  // ahead of its register, to stay within four cycles of a core reset.
   assign cfg_ready = ready_reg & ~cfg_rst & ~core_clear_sync;
 
   // ===========================================================================
@@ -130,8 +133,10 @@ module cdeq_cfg_rx (
   // ===========================================================================
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_word
-    logic word_clk;
-    logic word_write;
+    logic                 word_clk;
+    logic                 word_write;
+    logic                 header;
+    logic [DATA_BITS-1:0] payload;
 
     assign word_write = push && wptr_bin[2:0] == i;
 
@@ -141,9 +146,6 @@ module cdeq_cfg_rx (
       .scan_en (scan_en),
       .gclk    (word_clk)
     );
-
-    logic                 header;
-    logic [DATA_BITS-1:0] payload;
 
     always_ff @(posedge word_clk) begin
       header  <= cfg_data[31];
