@@ -313,6 +313,41 @@ In mode ``func`` ``clk`` runs at 0.888 ns and ``cfg_clk`` at 2.0 ns with
 high. Scan uses SDFH flip-flops, whose chains invert. Clock gates are ICG
 cells with SE tied to ``scan_en``.
 
+5.4 FIFO clear handshake
+------------------------
+
+Each side holds one level that crosses to the other through ``cdeq_sync``:
+``rx_clear`` from the configuration side and ``core_clear`` from the core
+side. The configuration side runs the states of the following table, and a
+configuration reset forces HOLD from any state.
+
+=========  ==========  ==========================================  ===================================================
+State      rx_clear    cfg_ready                                   Next state
+=========  ==========  ==========================================  ===================================================
+RUN        0           its register, low in reset or when          HOLD on a configuration reset or when
+                       ``core_clear`` is seen                      ``core_clear`` is seen
+HOLD       1           0                                           RELEASE after 3 cycles in a row with ``core_clear``
+                                                                   seen and no reset; the write pointer is cleared
+                                                                   from the second of them
+RELEASE    0           0                                           RUN when ``core_clear`` is seen low
+=========  ==========  ==========================================  ===================================================
+
+The core side runs the states of the following table.
+
+=========  ============  ===============================================  ==========================================
+State      core_clear    Reader                                           Next state
+=========  ============  ===============================================  ==========================================
+RUN        0             runs, unless ``rx_clear`` is seen or the core    CLEAR when ``rx_clear`` is seen, or when
+                         is in reset                                      the core reset has lasted 3 cycles
+CLEAR      1             stopped, the packet in progress dropped, the     RUN once cleared, with ``rx_clear`` seen
+                         read pointer cleared while ``rx_clear`` is seen  low and the core out of reset
+=========  ============  ===============================================  ==========================================
+
+The handshake relies on each level of ``rx_clear`` lasting longer than a
+``clk`` period and on ``core_clear`` staying low for 3 ``clk`` cycles, longer
+than a ``cfg_clk`` period. Both hold at the specified periods. A packet whose
+last word the core reads before it sees ``rx_clear`` may still be applied.
+
 6 Floorplan
 ===========
 

@@ -242,7 +242,9 @@ def case_masked(taps):
     coefs = coef_words(cd_coefficients(2.0, 0.25, taps))
     words = packets(cdeq.CD_COEF, coefs + [0x5A5A] * (8 - len(coefs)))
     words += packets(cdeq.CD_MASK, [0x3 | (0x3F & ~((1 << pairs) - 1))])
-    return channel_stream(channel, 6, taps), {0: words, 3: packets(cdeq.CD_MASK, [0x1])}
+    words += packets(cdeq.ADAPT_CTRL, [adapt_ctrl(5, 1)])
+    later = packets(cdeq.CD_MASK, [0x1]) + packets(cdeq.ADAPT_CTRL, [adapt_ctrl(9, 1)])
+    return channel_stream(channel, 6, taps), {0: words, 3: later}
 
 
 def case_saturation(taps):
@@ -263,8 +265,16 @@ def case_restart(taps):
     fresh = identity_taps(200)
     fresh[7] = (-40, 12)
     fresh[12] = (36, -20)
+    fresh[0] = (-6, 3)
+    fresh[1] = (9, -2)
+    fresh[18] = (5, 7)
+    fresh[19] = (-11, 4)
+    # Packets that run over both ends of the tap range: the words outside it
+    # must be dropped.
     row_x = packets(cdeq.INIT_TAP, tap_words(fresh[:10]))
-    row_y = packets(cdeq.INIT_TAP + 10, tap_words(fresh[10:]))
+    row_x += packets(cdeq.INIT_TAP - 2, [0x1234, 0x5678] + tap_words(fresh[:2]))
+    row_x += packets(cdeq.INIT_TAP + 18, tap_words(fresh[18:]) + [0x2345, 0x6789])
+    row_y = packets(cdeq.INIT_TAP + 10, tap_words(fresh[10:18]))
     row_y += packets(cdeq.ADAPT_CTRL, [adapt_ctrl(0, 0, restart=True)])
     resume = packets(cdeq.ADAPT_CTRL, [adapt_ctrl(0, 1)])
     return channel_stream(channel, 8, taps), {0: words, 1: row_x, 3: row_y, 4: resume}
