@@ -271,10 +271,16 @@ def case_restart(taps):
     fresh[19] = (-11, 4)
     # Packets that run over both ends of the tap range: the words outside it
     # must be dropped.
-    row_x = packets(cdeq.INIT_TAP, tap_words(fresh[:10]))
+    # Row X goes in one-word packets and row Y in two-word packets, so that
+    # every tap is also written at the start of a short packet.
+    row_x = []
+    for index in range(10):
+        row_x += packets(cdeq.INIT_TAP + index, tap_words(fresh[index:index + 1]))
     row_x += packets(cdeq.INIT_TAP - 2, [0x1234, 0x5678] + tap_words(fresh[:2]))
     row_x += packets(cdeq.INIT_TAP + 18, tap_words(fresh[18:]) + [0x2345, 0x6789])
-    row_y = packets(cdeq.INIT_TAP + 10, tap_words(fresh[10:18]))
+    row_y = []
+    for index in range(10, 18, 2):
+        row_y += packets(cdeq.INIT_TAP + index, tap_words(fresh[index:index + 2]))
     row_y += packets(cdeq.ADAPT_CTRL, [adapt_ctrl(0, 0, restart=True)])
     resume = packets(cdeq.ADAPT_CTRL, [adapt_ctrl(0, 1)])
     return channel_stream(channel, 8, taps), {0: words, 1: row_x, 3: row_y, 4: resume}
