@@ -15,12 +15,13 @@ TOP    := $(BUILD)/cdeq_top
 
 COMMON_FLOW := $(wildcard flow/common/*.tcl)
 
-.PHONY: all tile tile-synth tile-floorplan tile-place top top-synth early-tile early-top clean FORCE
+.PHONY: all tile tile-synth tile-floorplan tile-place tile-route tile-final tile-views top top-synth \
+	early-tile early-top clean FORCE
 .DELETE_ON_ERROR:
 
 all: tile $(if $(wildcard rtl/cdeq_top.sv),top)
 
-tile: tile-place
+tile: tile-final tile-views
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -45,19 +46,25 @@ endef
 # Tile
 # ---------------------------------------------------------------------------
 
+TILE_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cdeq_tile.json"))["files"]))')
 TILE_SDC      := constraints/cdeq_tile.func.sdc
 TILE_SETTINGS := flow/settings/tile.tcl $(COMMON_FLOW)
 TILE_FLOORPLAN_STEPS := floorplan scan pdn pins
+TILE_VIEWS    := $(TILE)/views
+TILE_HANDOFF  := $(TILE_VIEWS)/cdeq_tile.lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/cdeq_tile_$(corner).lib)
 
 tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
 tile-place: $(TILE)/place.odb $(TILE)/place.png
+tile-route: $(TILE)/route.odb
+tile-final: $(TILE)/final.odb $(TILE)/final.gds $(TILE)/final.png
+tile-views: $(TILE_HANDOFF)
 
 $(TILE)/synth.stamp: FORCE
-	$(call stamp,$(RTL) $(TILE_SDC) tools/synth.tcl /opt/signoff/sdc.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl /opt/signoff/sdc.tcl,$(TOOL_VERSIONS))
 
 $(TILE)/synth.v: $(TILE)/synth.stamp
-	$(call logged,synthesis,$(TILE)/synth.log,$(call synthesize,cdeq_tile,$(TILE),$(TILE_SDC),$(RTL),,))
+	$(call logged,synthesis,$(TILE)/synth.log,$(call synthesize,cdeq_tile,$(TILE),$(TILE_SDC),$(TILE_RTL),,))
 	@mv $@.tmp $@
 
 $(TILE)/floorplan.stamp: $(TILE)/synth.v FORCE
@@ -66,14 +73,76 @@ $(TILE)/floorplan.stamp: $(TILE)/synth.v FORCE
 $(TILE)/floorplan.odb: $(TILE)/floorplan.stamp
 	$(call logged,floorplan,$(TILE)/floorplan.log,$(call layout,tile,$(TILE),floorplan,netlist,$(TILE_FLOORPLAN_STEPS)))
 
-$(TILE)/place.stamp: $(TILE)/floorplan.odb FORCE
-	$(call stamp,$< $(TILE_SDC) $(TILE_SETTINGS) flow/tile/place.tcl,$(TOOL_VERSIONS))
+# Each later stage reads the database of the one before, and reruns when
+# that database, the constraints, the settings or its own steps change.
+# $(call tile_stage,STAGE,INPUT,STEPS,STEPS_AFTER_SAVE,MORE_INPUTS)
+define tile_stage
+$(TILE)/$(1).stamp: $(TILE)/$(2).odb $(5) FORCE
+	$$(call stamp,$(TILE)/$(2).odb $(5) $(TILE_SDC) $(TILE_SETTINGS) $(foreach step,$(3) $(4),flow/tile/$(step).tcl),$$(TOOL_VERSIONS))
 
-$(TILE)/place.odb: $(TILE)/place.stamp
-	$(call logged,placement,$(TILE)/place.log,$(call layout,tile,$(TILE),place,floorplan,place))
+$(TILE)/$(1).odb: $(TILE)/$(1).stamp
+	$$(call logged,$(1),$(TILE)/$(1).log,$$(call layout,tile,$(TILE),$(1),$(2),$(3),$(4)))
+endef
+
+ROUTE_SPEF = $(foreach corner,ss ff,$(TILE)/route_$(corner).spef)
+
+$(eval $(call tile_stage,place,floorplan,place))
+$(eval $(call tile_stage,chains,place,chains))
+$(eval $(call tile_stage,cts,chains,cts))
+$(eval $(call tile_stage,grt,cts,grt))
+$(eval $(call tile_stage,route,grt,route,extract))
+$(eval $(call tile_stage,eco,route,eco,extract,$(ROUTE_SPEF)))
+$(eval $(call tile_stage,final,eco,final,extract))
+
+$(ROUTE_SPEF): $(TILE)/route.odb
 
 $(TILE)/place.png: $(TILE)/place.odb
 	$(call logged,picture,$(TILE)/picture.log,$(call picture,$(TILE)/place.def,$@,))
+
+# Equivalence of the placed netlist with the RTL, scan_en held low. The scan
+# outputs are left out on both sides, because the RTL ties them low and the
+# stitched chains drive them.
+.PHONY: tile-equiv tile-equiv-fault
+tile-equiv: $(TILE)/equiv/passed
+
+$(TILE)/equiv.stamp: $(TILE)/place.odb FORCE
+	$(call stamp,$(TILE)/place.v $(TILE)/synth.v $(TILE_RTL) tools/equiv.sh tools/equiv.yaml,$(TOOL_VERSIONS) $(EQUIV_VERSION))
+
+$(TILE)/equiv/passed: $(TILE)/equiv.stamp
+	$(call logged,equivalence,$(TILE)/equiv.log,$(call equivalence,$(TILE)/equiv,cdeq_tile,$(TILE)/place.v,$(TILE)/stages,clk,scan_en=0,scan_out,$(TILE_RTL)))
+	@tail -1 $(TILE)/equiv.log
+	@touch $@
+
+# The same check on a copy with one gate's inputs swapped must fail.
+tile-equiv-fault: $(TILE)/place.odb
+	BUILD=$(BUILD) THREADS=$(THREADS) tests/run_equiv_fault.sh
+
+$(TILE)/final.png: $(TILE)/final.odb
+	$(call logged,final picture,$(TILE)/final_picture.log,$(call picture,$(TILE)/final.def,$@,))
+
+$(TILE)/final.gds: $(TILE)/final.odb flow/common/gds.py
+	$(call logged,gds,$(TILE)/gds.log,$(call stream,cdeq_tile,$(TILE)/final.def,$@.tmp,,))
+	@mv $@.tmp $@
+
+# ---------------------------------------------------------------------------
+# Tile views for the top
+# ---------------------------------------------------------------------------
+
+# Each corner is written in a session of its own, and the SS session also
+# writes the abstract and copies the constraints.
+TILE_VIEWS_RUN = FLOW_BUILD=$(TILE) $(call layout_script,flow/tile/views.tcl)
+
+$(TILE_VIEWS)/views.stamp: $(TILE)/final.odb FORCE
+	$(call stamp,$< $(TILE)/final_ss.spef $(TILE_SDC) /opt/signoff/sdc.tcl flow/settings/tile.tcl flow/common/checks.tcl flow/tile/views.tcl,$(TOOL_VERSIONS))
+
+$(TILE_VIEWS)/cdeq_tile.lef $(TILE_VIEWS)/cdeq_tile_ss.lib &: $(TILE_VIEWS)/views.stamp
+	$(call logged,tile views SS,$(TILE_VIEWS)/ss.log,FLOW_CORNER=SS $(TILE_VIEWS_RUN))
+
+$(TILE_VIEWS)/cdeq_tile_tt.lib: $(TILE_VIEWS)/views.stamp
+	$(call logged,tile views TT,$(TILE_VIEWS)/tt.log,FLOW_CORNER=TT $(TILE_VIEWS_RUN))
+
+$(TILE_VIEWS)/cdeq_tile_ff.lib: $(TILE_VIEWS)/views.stamp
+	$(call logged,tile views FF,$(TILE_VIEWS)/ff.log,FLOW_CORNER=FF $(TILE_VIEWS_RUN))
 
 # ---------------------------------------------------------------------------
 # Top
@@ -135,3 +204,137 @@ check-floorplan-top: $(TOP)/place.odb
 
 check-faults:
 	OPENROAD=$(OPENROAD) BUILD=$(BUILD) tests/run_check_faults.sh
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+# CI_MUTANTS=0 leaves the mutants out, for as long as the bench fails.
+CI_MUTANTS  ?= 1
+CI_OUT      := $(BUILD)/ci
+comma       := ,
+CI_FUNCTION := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+CI_PARTS    := function tile early checks model
+
+.PHONY: ci $(CI_PARTS:%=ci-%)
+
+# Every part runs, even after a failure, and each is timed.
+ci:
+	@passed=0; failed=0; \
+	for part in $(CI_PARTS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory ci-$$part; then verdict=passed; passed=$$((passed + 1)); \
+		else verdict=FAILED; failed=$$((failed + 1)); fi; \
+		echo "ci-$$part $$verdict in $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-function:
+	signoff run signoff/cdeq_top.toml --only $(CI_FUNCTION) -j 8 --out $(CI_OUT)/top-function
+
+ci-tile:
+	$(MAKE) tile-place
+	$(MAKE) tile-equiv
+
+ci-early:
+	signoff run signoff/cdeq_tile.toml --early $(TILE)/place.def --out $(CI_OUT)/tile-early
+	$(MAKE) top-synth
+	signoff run signoff/cdeq_top.toml --early $(TOP)/synth.v --out $(CI_OUT)/top-early
+
+ci-checks:
+	$(MAKE) check-floorplan-tile
+	$(MAKE) check-faults
+	$(MAKE) tile-equiv-fault
+
+ci-model:
+	python3 model/check_model.py
+	python3 model/gen_cases.py --check
+
+# ---------------------------------------------------------------------------
+# Own checks of what sign-off does not measure
+# ---------------------------------------------------------------------------
+
+OWN         := $(BUILD)/own
+DESIGN_RTL  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SRAM_MODEL  := rtl/macros/$(SRAM).sv
+
+# Netlist cells: logic from the kit's typical Liberty, flip-flops, clock
+# gates and fill from the project's own models.
+CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,SIMPLE_$(vt)_TT_nldm_211120 INVBUF_$(vt)_TT_nldm_220122 \
+	AO_$(vt)_TT_nldm_211120 OA_$(vt)_TT_nldm_211120,$(KIT)/lib/NLDM/asap7sc7p5t_$(group).lib.gz))
+NETLIST_MODELS := $(OWN)/cells.v tests/models/asap7_sequential.v
+
+$(OWN)/cells.v:
+	@mkdir -p $(OWN)
+	$(call logged,cell models,$(OWN)/cells.log,yosys -q -p '$(foreach lib,$(CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.tmp')
+	@mv $@.tmp $@
+
+# Inputs, which the fault cases replace
+SCAN_TILE_NETLIST ?= $(TILE)/final.v
+SCAN_TILE_CHAINS  ?= $(TILE)/scan_chains.txt
+SCAN_TOP_NETLIST  ?= $(TOP)/final.v
+SCAN_TOP_CHAINS   ?= $(TOP)/scan_chains.txt
+RESET_TILE_NETLIST ?= $(TILE)/synth.v
+RESET_TOP_NETLIST  ?= $(TOP)/synth.v
+IR_TILE_REPORT    ?= $(BUILD)/signoff/cdeq_tile/report.json
+IR_TOP_REPORT     ?= $(BUILD)/signoff/cdeq_top/report.json
+FLAT_CORNERS      ?= SS FF
+FLAT_INPUTS       ?=
+
+.PHONY: own-checks own-faults scan-flush-tile scan-flush-top reset-x flat-timing skew ir-total
+
+scan-flush-tile: $(OWN)/cells.v
+	python3 scripts/scan_flush.py --level tile --tile-chains $(SCAN_TILE_CHAINS) --work $(OWN)/scan_flush_tile \
+		--simulate '$(call simulate,scan_flush_tb,$(NETLIST_MODELS) $(SCAN_TILE_NETLIST) tests/scan_flush_tb.sv,FLUSH_TILE)'
+
+scan-flush-top: $(OWN)/cells.v
+	python3 scripts/scan_flush.py --level top --tile-chains $(SCAN_TILE_CHAINS) --top-chains $(SCAN_TOP_CHAINS) \
+		--work $(OWN)/scan_flush_top \
+		--simulate '$(call simulate,scan_flush_tb,$(NETLIST_MODELS) $(SRAM_MODEL) $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) tests/scan_flush_tb.sv,FLUSH_TOP)'
+
+# The bench's reset_x run, on the RTL and on the synthesized netlists of
+# both levels, with every register and SRAM word unknown at the start.
+reset-x: $(OWN)/cells.v
+	python3 scripts/reset_x.py --work $(OWN)/reset_x \
+		--run 'rtl=$(call simulate,cdeq_tb,tests/models/ICGx1_ASAP7_75t_R.v $(SRAM_MODEL) $(DESIGN_RTL) tb/cdeq_tb.sv)' \
+		--run 'netlist=$(call simulate,cdeq_tb,$(NETLIST_MODELS) $(SRAM_MODEL) $(RESET_TOP_NETLIST) $(RESET_TILE_NETLIST) tb/cdeq_tb.sv)'
+
+# Both levels flat, one corner a session. Each session's log keeps the
+# tool's messages, and the figures from the loaded design on are shown.
+# $(call flat_run,SCRIPT,NAME,VERDICT)
+define flat_run
+	@mkdir -p $(OWN)
+	@failed=0; for corner in $(FLAT_CORNERS); do \
+		log=$(OWN)/$(2)_$$corner.log; \
+		echo "$(2) at $$corner -> $$log"; \
+		env FLAT_CORNER=$$corner FLAT_BUILD=$(BUILD) FLAT_REPORT=$(OWN)/$(2)_$$corner.rpt $(FLAT_INPUTS) \
+			$(call layout_script,$(1)) > $$log 2>&1 || failed=1; \
+		awk '/^flat design at |^ERROR: /{shown=1} shown' $$log; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "$(3) PASS"; else echo "$(3) FAIL"; exit 1; fi
+endef
+
+flat-timing:
+	$(call flat_run,scripts/flat_timing.tcl,flat_timing,FLAT_TIMING)
+
+skew:
+	$(call flat_run,scripts/skew.tcl,skew,SKEW)
+
+ir-total:
+	python3 scripts/ir_total.py --tile $(IR_TILE_REPORT) --top $(IR_TOP_REPORT)
+
+# Every own check runs, even after a failure.
+OWN_CHECKS := check-floorplan-tile check-floorplan-top scan-flush-tile scan-flush-top reset-x flat-timing skew ir-total
+
+own-checks:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "$$check FAILED"; }; \
+	done; \
+	echo "own checks: $$failed of $(words $(OWN_CHECKS)) failed"; \
+	[ $$failed -eq 0 ]
+
+# Each own check fails on its planted fault.
+own-faults:
+	BUILD=$(BUILD) tests/run_own_faults.sh

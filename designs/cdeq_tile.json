@@ -46,7 +46,16 @@
     "seconds": 40,
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps +seed=1",
+      "+test=gaps +seed=2",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=masked",
+      "+test=saturation",
+      "+test=restart",
+      "+test=reset_x"
     ]
   },
   "spec": "doc/specification.rst",

@@ -44,6 +44,20 @@ proc check_supply_pins {} {
     }
 }
 
+# A clock tree stands once no clock pin of a register or clock gate hangs
+# on the net of an input port.
+proc clock_tree_exists {} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
 proc read_text {file} {
     set channel [open $file]
     set text [read $channel]

@@ -11,19 +11,32 @@ file mkdir $reports
 
 source flow/settings/$level.tcl
 source flow/common/checks.tcl
+source flow/common/measure.tcl
 
 # ---------------------------------------------------------------------------
 # Kit views
 # ---------------------------------------------------------------------------
 
-foreach vt {RVT LVT SLVT} {
-    foreach group {SIMPLE INVBUF AO OA} {
-        read_liberty [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
-    }
-    read_liberty $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# Stages that repair hold time the fast corner beside the slow one. The FF
+# view of the RVT XOR and XNOR cells has timing groups that the SS view
+# lacks, which the timer notes and passes by.
+set corners SS
+if {[info exists hold_stages] && $stage in $hold_stages} {
+    set corners {SS FF}
+    define_corners {*}$corners
+    suppress_message STA 1122
 }
-foreach lib $macro_libs {
-    read_liberty $lib
+foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {RVT LVT SLVT} {
+        foreach {group release} {SIMPLE 211120 INVBUF 220122 AO 211120 OA 211120} {
+            read_liberty {*}$scope $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib.gz
+        }
+        read_liberty {*}$scope $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    foreach lib $macro_libs {
+        read_liberty {*}$scope $lib
+    }
 }
 
 # ---------------------------------------------------------------------------
@@ -44,6 +57,9 @@ if {$::env(FLOW_INPUT) eq "netlist"} {
     read_db $build/$::env(FLOW_INPUT).odb
 }
 
+# Behind the clock tree the port budgets count from the mean clock arrival,
+# which the constraints find once ::clock_tree_built is set.
+set ::clock_tree_built [clock_tree_exists]
 read_constraints $sdc_file
 source $kit/setRC.tcl
 if {$::env(FLOW_INPUT) ne "netlist"} {

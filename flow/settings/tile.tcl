@@ -27,7 +27,10 @@ set tap_distance     25
 # Scan
 # ---------------------------------------------------------------------------
 
-set scan_tie_cell    TIELOx1_ASAP7_75t_R
+set scan_tie_cell     TIELOx1_ASAP7_75t_R
+set scan_chains       4
+set scan_column_width 4.0
+set scan_port_buffer  BUFx2_ASAP7_75t_R
 
 # ---------------------------------------------------------------------------
 # Power grid
@@ -52,3 +55,42 @@ set pin_corner_space 2.0
 # ---------------------------------------------------------------------------
 
 set place_density    0.70
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+set hold_stages               {cts grt route eco final}
+set clock_wire_layer          M5
+set clock_layers              M4-M5
+set clock_root_buffer         BUFx12f_ASAP7_75t_R
+set clock_buffers             {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew            30
+set clock_cluster_size        24
+set clock_cluster_diameter    12
+set clock_insertion_delay     280
+set clock_insertion_tolerance 20
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+
+set setup_margin      10
+set hold_margin       12
+set slew_margin       20
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+set route_adjustment  0.25
+set route_entry_setup -20
+set route_entry_hold  -10
+set fill_cells        {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ---------------------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------------------
+
+set eco_setup_margin  5
+set eco_hold_margin   5
