@@ -379,6 +379,25 @@ budget of 2.5% is shared as 1.0% in the tile and 1.5% at the top, counting
 
 The outline derivation from the first synthesis is given in section 8.
 
+6.1 Clock structure and scan chains
+-----------------------------------
+
+The tile's clock tree is built to a fixed insertion delay of 280 ps at SS
+(within 20 ps), measured as the mean arrival at its flip-flops, so that the
+top can balance its own registers and SRAM clock pins to it. The routed
+tile measures 269 ps at SS and 150 ps at FF, with 15 ps of spread.
+
+The top's clock enters at the south edge in the central channel, runs north
+to the middle of the spine and branches along it to each tile's clock pin,
+which sits at the middle of the tile's spine edge. The top's registers and
+SRAM clock pins are balanced to the tile's insertion delay, so that skew
+across both levels stays within 100 ps.
+
+Each tile has four scan chains of 686 flip-flops, stitched by location.
+Chain i takes the i-th horizontal band of the tile from the south and runs
+west to east in columns 4 um wide. The top's own chains never mix clocks,
+and none ends on the first stage of a synchronizer.
+
 7 Budgets
 =========
 
