@@ -55,6 +55,7 @@
       "+test=masked",
       "+test=saturation",
       "+test=restart",
+      "+test=defaults",
       "+test=reset_x"
     ]
   },

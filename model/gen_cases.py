@@ -244,7 +244,15 @@ def case_masked(taps):
     words += packets(cdeq.CD_MASK, [0x3 | (0x3F & ~((1 << pairs) - 1))])
     words += packets(cdeq.ADAPT_CTRL, [adapt_ctrl(5, 1)])
     later = packets(cdeq.CD_MASK, [0x1]) + packets(cdeq.ADAPT_CTRL, [adapt_ctrl(9, 1)])
-    return channel_stream(channel, 6, taps), {0: words, 3: later}
+    inner = packets(cdeq.CD_MASK, [0x24 & ((1 << pairs) - 1) | 0x4])
+    return channel_stream(channel, 6, taps), {0: words, 3: later, 4: inner}
+
+
+def case_defaults(taps):
+    # No configuration at all: the reset values of every register decide
+    # the output.
+    channel = link(7, 0.0, 0.3, 0.5, 0.02, 0.5)
+    return channel_stream(channel, 5, taps), {}
 
 
 def case_saturation(taps):
@@ -293,6 +301,7 @@ CASES = (
     ("masked", case_masked),
     ("saturation", case_saturation),
     ("restart", case_restart),
+    ("defaults", case_defaults),
 )
 
 

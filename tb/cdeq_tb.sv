@@ -1243,7 +1243,7 @@ module cdeq_tb;
       "gaps", "backpressure", "reset_x": begin
         load_case(0, "workload", 0, 0);
       end
-      "workload", "cfg_reset", "masked", "saturation", "restart": begin
+      "workload", "cfg_reset", "masked", "saturation", "restart", "defaults": begin
         load_case(0, test_name, 0, 0);
       end
       default: begin

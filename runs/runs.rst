@@ -1,0 +1,29 @@
+.. ==========================================================================
+.. runs.rst : table of the layout and sign-off runs
+.. ==========================================================================
+
+==========
+Run table
+==========
+
+Every run that decided something is listed in the following table, with
+the record that describes it. Slacks are at SS for setup and at FF for
+hold once clocks are built, and at SS with ideal clocks before. Overflow is
+the global router's, and DRC counts the router's markers or the sign-off
+deck's violations.
+
+==============================  =====  ============  ======  =======  =======  =========  =====  ==========  ========================
+Run                             Level  Stage         WNS ps  TNS ps   Hold ps  Overflow   DRC    Area um2    Record
+==============================  =====  ============  ======  =======  =======  =========  =====  ==========  ========================
+First synthesis, T = 7 to 13    tile   synthesis                                                 3,156 (T=9) ``first_synthesis.rst``
+First placement, T = 9          tile   placement     -31.3   -162.4   -8.7                       3,553       ``placement.rst``
+T = 13, port buffers            tile   placement     -37.8                                                   ``placement.rst``
+30 ps synthesis margin          tile   placement     -14.6   -73.6    +17.9                      4,003       ``placement.rst``
+First top placement             top    placement     -475                                                    ``placement.rst``
+Top with timing repair          top    placement     -7.3    -7.3     +24.1    7,370 (trial)                 ``placement.rst``
+Tile back end                   tile   route         +27.2   0        +9.1     0          0      4,180       ``tile_signoff.rst``
+Tile sign-off, run 1            tile   sign-off                                           0                  ``tile_signoff.rst``
+Tile sign-off, run 3            tile   sign-off      +31.5   0        +8.75    0          0      4,153       ``tile_signoff.rst``
+==============================  =====  ============  ======  =======  =======  =========  =====  ==========  ========================
+
+The bench and mutant runs of the top are recorded in ``top_function.rst``.

@@ -1,0 +1,94 @@
+.. ==========================================================================
+.. tile_signoff.rst : the tile's back end and its sign-off runs
+.. ==========================================================================
+
+=====================================
+Run record: tile back end and sign-off
+=====================================
+
+The tile was taken from its placement through scan stitching, the clock
+tree, global and detailed routing, extraction and GDS, and the sign-off
+command was run on it whole three times.
+
+Back end
+========
+
+The figures of each stage are given in the following table.
+
+==========  ===========  ===========  ========================================  ================
+Stage       Setup ps     Hold ps      Other                                     Area, util.
+==========  ===========  ===========  ========================================  ================
+place       met          +17.7        ideal clocks                              4,005 um2, 66%
+chains      --           --           4 chains of 686, 2,745 tie cells removed  63.6%
+cts         -84 to met   -38.9 to     2,286 hold buffers                        4,173 um2, 68%
+                         +12.0
+grt         +20.8        +12.0        no overflow after repair, 221 buffers     4,180 um2, 68%
+route       +27.2 (SS)   +9.1 (FF)    0 router markers                          4,180 um2, 68%
+==========  ===========  ===========  ========================================  ================
+
+The clock tree has 386 buffers and an insertion delay of 269.6 ps at SS and
+149.9 ps at FF after extraction, with 15 ps of spread. Nearly all hold
+buffers pad the 400 ``tap_data`` inputs, which need about 30 ps of hold
+against an input delay of 0 at the mean clock arrival.
+
+Sign-off runs
+=============
+
+The first whole run failed ``electrical``: the slew at 13 scan-enable pins
+of the flip-flops was 344 ps against a limit of 320 ps. The flow's timer
+gives the constant ``scan_en`` tree no slew, but sign-off times it. The
+fix was ``repair_design -case_ports -slew_margin 20`` at the clock-tree and
+global-route stages, and the ECO round counts limits with ``scan_en`` free.
+
+The second run failed ``coverage`` (77.8% of branches) because the tile's
+bench configuration listed only the workload run, which reaches no
+saturation and no masked coefficient. With every bench run listed,
+coverage reached 100% of lines and branches.
+
+The third run, with ``--record``, gave SIGNOFF PASS in 35 min 51 s::
+
+    PASS  slack        30 of 30 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF PASS cdeq_tile: 26 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, goals, faults, record
+
+Its main figures are listed in the following table.
+
+===========================  ==============
+Figure                       Value
+===========================  ==============
+Setup slack (func, SS)       +31.5 ps
+Hold slack (func, FF)        +8.75 ps
+Clock skew                   14.8 ps
+Mean clock latency (SS)      268.7 ps
+Port skew                    7.0 ps
+Clock slew (TT)              21.5 ps
+Power (workload)             15.98 mW
+Static IR drop               0.23%
+Utilization                  68.5%
+Placed cells                 29,725
+Mutants caught               93.3%, control 80%
+Lines and branches covered   100%, 100%
+===========================  ==============
+
+Mutants that survived
+=====================
+
+Six mutants survived the draw, within the bars. Each was examined.
+
+* ``cdeq_gradient.sv:64`` (two): bit 4 of the rounded product forced to 1
+  in the comparison with 511. The product lies within -508 to 512, and
+  forcing bit 4 moves no value across 511, so the mutant changes nothing.
+* ``cdeq_tile.sv:53`` and ``cdeq_cd_fir.sv:84``: the coefficient reset.
+  Every vector case wrote the CD coefficients at segment 0, so the reset
+  values were never used. The new ``defaults`` case runs with no
+  configuration at all.
+* ``cdeq_cd_fir.sv:82``: the coefficient load of a masked pair. The masked
+  case now also masks pairs 2 and 5.
+* ``cdeq_cd_fir.sv:97``: the clock-gate enable of pair 5's pre-adder. A
+  masked pair contributes zero whatever its pre-adder holds, so the enable
+  only saves power, and no output can show it.
