@@ -213,7 +213,7 @@ check-faults:
 CI_MUTANTS  ?= 1
 CI_OUT      := $(BUILD)/ci
 comma       := ,
-CI_FUNCTION := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+CI_FUNCTION := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 CI_PARTS    := function tile early checks model
 
 .PHONY: ci $(CI_PARTS:%=ci-%)
