@@ -1,0 +1,35 @@
+.. ==========================================================================
+.. rtl_freeze.rst : RTL freeze with its cell counts and outline
+.. ==========================================================================
+
+==========
+RTL freeze
+==========
+
+The RTL is frozen at commit 3ded95e, the last commit that changed
+``rtl/``. Every bench run passes on it, the tile's whole sign-off run
+passes, and the top's bench, coverage and mutant checks pass. After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test, and is recorded here.
+
+The frozen design is summarized in the following table.
+
+=================================  ==========================================
+Item                               Value
+=================================  ==========================================
+Dispersion taps T                  13 (overlap 16, period 144 steps)
+Tile cells (synthesis)             25,330, 3,541 um2, 20.3% SLVT
+Top cells without tiles            21,321, 3,234 um2 without SRAMs
+All levels                         8 x 25,330 + 21,321 = 223,961 cells
+Tile outline                       75.11 x 85.86 um, core at 58.0%
+Top outline                        369.36 x 184.68 um
+Spine, channels                    10.80 um, 8.64 um
+Top utilization (specification)    42.8% against the planned 53% (open)
+Coverage, top bench                at least 90% of lines and branches
+Coverage, tile                     100% of lines and branches
+=================================  ==========================================
+
+The outline follows the derivation of the specification, section 8, from
+the measured areas with the tile at 58%. The top's utilization falls short
+of its planned 53% because the top has fewer cells than the 2:1 outline
+leaves room for, and this stays open in ``signoff/pending``.
