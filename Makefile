@@ -259,8 +259,8 @@ OWN         := $(BUILD)/own
 DESIGN_RTL  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM_MODEL  := rtl/macros/$(SRAM).sv
 
-# Netlist cells: logic from the kit's typical Liberty, flip-flops, clock
-# gates and fill from the project's own models.
+# Netlist cells take their logic from the kit's typical Liberty, and their
+# flip-flops, clock gates and fill from the project's own models.
 CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,SIMPLE_$(vt)_TT_nldm_211120 INVBUF_$(vt)_TT_nldm_220122 \
 	AO_$(vt)_TT_nldm_211120 OA_$(vt)_TT_nldm_211120,$(KIT)/lib/NLDM/asap7sc7p5t_$(group).lib.gz))
 NETLIST_MODELS := $(OWN)/cells.v tests/models/asap7_sequential.v
@@ -271,16 +271,16 @@ $(OWN)/cells.v:
 	@mv $@.tmp $@
 
 # Inputs, which the fault cases replace
-SCAN_TILE_NETLIST ?= $(TILE)/final.v
-SCAN_TILE_CHAINS  ?= $(TILE)/scan_chains.txt
-SCAN_TOP_NETLIST  ?= $(TOP)/final.v
-SCAN_TOP_CHAINS   ?= $(TOP)/scan_chains.txt
+SCAN_TILE_NETLIST  ?= $(TILE)/final.v
+SCAN_TILE_CHAINS   ?= $(TILE)/scan_chains.txt
+SCAN_TOP_NETLIST   ?= $(TOP)/final.v
+SCAN_TOP_CHAINS    ?= $(TOP)/scan_chains.txt
 RESET_TILE_NETLIST ?= $(TILE)/synth.v
 RESET_TOP_NETLIST  ?= $(TOP)/synth.v
-IR_TILE_REPORT    ?= $(BUILD)/signoff/cdeq_tile/report.json
-IR_TOP_REPORT     ?= $(BUILD)/signoff/cdeq_top/report.json
-FLAT_CORNERS      ?= SS FF
-FLAT_INPUTS       ?=
+IR_TILE_REPORT     ?= $(BUILD)/signoff/cdeq_tile/report.json
+IR_TOP_REPORT      ?= $(BUILD)/signoff/cdeq_top/report.json
+FLAT_CORNERS       ?= SS FF
+FLAT_INPUTS        ?=
 
 .PHONY: own-checks own-faults scan-flush-tile scan-flush-top reset-x flat-timing skew ir-total
 
