@@ -28,10 +28,10 @@ DR-3   Segment 0 overlap steps read a corner-turn  high      Reads from a half n
        half that no write has reached since                  reset return zero (specification      new stream bit-exact from its first
        reset, and the words enter every later                4.2).                                 symbol); ``reset_x`` in the four-state
        tap.                                                                                        simulator with unknown SRAM contents.
-DR-4   A tile makes 140 outputs per period, 12     medium    Valid only for a valid segment and    ``workload`` over many segments
-       from windows that straddle old and new                for outputs whose window lies wholly  bit-exact; the reorder's fill
-       data, so the reorder would receive 280                in the new samples; ``grad_`` has its assertion.
-       words for a 256-word half.                            own valid bit.
+DR-4   A tile makes 140 outputs per period, 12     medium    Valid only for a valid segment and    ``workload`` over 15 segments,
+       from windows that straddle old and new                for outputs whose window lies wholly  every beat compared and exactly 128
+       data, so the reorder would receive 280                in the new samples. ``grad_`` has     beats a segment. No assertion on the
+       words for a 256-word half.                            its own valid bit.                    reorder's fill was written (open).
 DR-5   With ``rst_n`` low ``run`` is 0, so gated   high      ``run`` resets to 1 and stays high    ``reset_x`` in the four-state
        registers never see their synchronous                 during reset.                         simulator; ``core_reset``.
        reset and tiles can run out of phase.
@@ -49,7 +49,7 @@ DR-8   ``in_ready`` falls one edge after the       medium    Each ready output i
        is lost; ``cfg_ready`` falls nanoseconds              the core's reader enters reset only   completes while its domain is in
        after the core parser's reset.                        after ``cfg_ready`` is low.           reset.
 DR-9   Four 75 um tiles, three 12 um channels      high      The outline is derived from the       Outline table in the specification,
-       and three SRAM columns do not fit the                 first synthesis by stated rules,      section 8; the floorplan check script
+       and three SRAM columns do not fit the                 first synthesis by stated rules,      section 8; ``check_floorplan.tcl``      
        planned 356 um width at 53% top                       with top utilization over the area    on the placed top.
        utilization.                                          the tiles leave free.
 DR-10  The tile units as planned are about         medium    The units are synthesized first and   First synthesis cell counts per unit
@@ -59,7 +59,7 @@ DR-10  The tile units as planned are about         medium    The units are synth
 DR-11  The top's adapter alone is about 12,000     medium    The top's size is corrected after     First synthesis count of the top;
        cells and fills a 12 um spine to 52%.                 synthesis; accumulators and the       placed top with its congestion map in
                                                              broadcast register may move west.     the run records.
-DR-12  SRAM clocks taken 50 ps early spend half    medium    SRAM clock pins are balanced with     Skew script across both levels with
+DR-12  SRAM clocks taken 50 ps early spend half    medium    SRAM clock pins are balanced with     ``skew.tcl`` across both levels with
        the skew budget at SS and miss hold at FF.            the other sinks; SRAM input hold at   SRAM clock pins; FF hold in sign-off
                                                              FF is met with delay cells.           timing.
 =====  ==========================================  ========  ====================================  ======================================
