@@ -15,7 +15,7 @@ deck's violations.
 ==============================  =====  ============  ======  =======  =======  =========  =====  ==========  ========================
 Run                             Level  Stage         WNS ps  TNS ps   Hold ps  Overflow   DRC    Area um2    Record
 ==============================  =====  ============  ======  =======  =======  =========  =====  ==========  ========================
-First synthesis, T = 7 to 13    tile   synthesis                                                 3,156 (T=9) ``first_synthesis.rst``
+First synthesis, T = 7 to 13    tile   synthesis                                                 3,156 T=9   ``first_synthesis.rst``
 First placement, T = 9          tile   placement     -31.3   -162.4   -8.7                       3,553       ``placement.rst``
 T = 13, port buffers            tile   placement     -37.8                                                   ``placement.rst``
 30 ps synthesis margin          tile   placement     -14.6   -73.6    +17.9                      4,003       ``placement.rst``
@@ -24,6 +24,9 @@ Top with timing repair          top    placement     -7.3    -7.3     +24.1    7
 Tile back end                   tile   route         +27.2   0        +9.1     0          0      4,180       ``tile_signoff.rst``
 Tile sign-off, run 1            tile   sign-off                                           0                  ``tile_signoff.rst``
 Tile sign-off, run 3            tile   sign-off      +31.5   0        +8.75    0          0      4,153       ``tile_signoff.rst``
+Top global route after repair   top    grt           -313             -82      1,820                         ``top_route.rst``
+Top detailed route, call 2      top    route         -327             -117                2,816              ``top_route.rst``
+Top sign-off, run 1             top    sign-off      -243.6  -36,970  -62.9               fail               ``top_signoff.rst``
 ==============================  =====  ============  ======  =======  =======  =========  =====  ==========  ========================
 
 The bench and mutant runs of the top are recorded in ``top_function.rst``.
