@@ -20,7 +20,7 @@ First placement, T = 9          tile   placement     -31.3   -162.4   -8.7      
 T = 13, port buffers            tile   placement     -37.8                                                   ``placement.rst``
 30 ps synthesis margin          tile   placement     -14.6   -73.6    +17.9                      4,003       ``placement.rst``
 First top placement             top    placement     -475                                                    ``placement.rst``
-Top with timing repair          top    placement     -7.3    -7.3     +24.1    7,370 (trial)                 ``placement.rst``
+Top with timing repair          top    placement     -7.3    -7.3     +24.1    7,370                         ``placement.rst``
 Tile back end                   tile   route         +27.2   0        +9.1     0          0      4,180       ``tile_signoff.rst``
 Tile sign-off, run 1            tile   sign-off                                           0                  ``tile_signoff.rst``
 Tile sign-off, run 3            tile   sign-off      +31.5   0        +8.75    0          0      4,153       ``tile_signoff.rst``
@@ -29,4 +29,5 @@ Top detailed route, call 2      top    route         -327             -117      
 Top sign-off, run 1             top    sign-off      -243.6  -36,970  -62.9               fail               ``top_signoff.rst``
 ==============================  =====  ============  ======  =======  =======  =========  =====  ==========  ========================
 
-The bench and mutant runs of the top are recorded in ``top_function.rst``.
+The overflow of the placed top is that of a trial global route. The bench
+and mutant runs of the top are recorded in ``top_function.rst``.
