@@ -22,7 +22,9 @@ synthesize = SYNTH_THREADS=$(THREADS) $(PINNED) gatesyn tools/synth.tcl $(1) $(2
 # ---------------------------------------------------------------------------
 
 # $(call layout,LEVEL,BUILD_DIR,STAGE,INPUT,STEPS,STEPS_AFTER_SAVE)
+# FLOW_HOOKS names this tool's own settings, which a flow step may source.
 layout = FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_STAGE=$(3) FLOW_INPUT=$(4) FLOW_STEPS="$(5)" FLOW_AFTER="$(6)" \
+	FLOW_HOOKS=tools/layout_hooks.tcl \
 	$(PINNED) laypnr -threads $(THREADS) -exit flow/common/stage.tcl
 
 # $(call layout_script,SCRIPT) runs a layout script outside the stages
