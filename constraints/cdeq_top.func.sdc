@@ -56,8 +56,20 @@ set_input_delay  {*}$core -max 400 [get_ports out_ready]
 set_input_delay  {*}$core -min 0   [get_ports out_ready]
 
 # configuration port, south edge
-set_input_delay  {*}$fabric -max 1000 [get_ports {cfg_valid cfg_data*}]
-set_input_delay  {*}$fabric -min 0    [get_ports {cfg_valid cfg_data*}]
+set cfg_inputs [get_ports {cfg_valid cfg_data[0] cfg_data[1] cfg_data[2] cfg_data[3] cfg_data[4] cfg_data[5]
+                           cfg_data[6] cfg_data[7] cfg_data[8] cfg_data[9] cfg_data[10] cfg_data[11]
+                           cfg_data[12] cfg_data[13] cfg_data[14] cfg_data[15] cfg_data[16] cfg_data[17]
+                           cfg_data[18] cfg_data[19] cfg_data[31]}]
+set_input_delay  {*}$fabric -max 1000 $cfg_inputs
+set_input_delay  {*}$fabric -min 0    $cfg_inputs
+
+# Bits 30 to 20 are reserved in every word and reach no register. A
+# reference pin on a port without a path leaves the port an unconstrained
+# endpoint, so these take the budget against the clock itself.
+set cfg_reserved [get_ports {cfg_data[20] cfg_data[21] cfg_data[22] cfg_data[23] cfg_data[24] cfg_data[25]
+                             cfg_data[26] cfg_data[27] cfg_data[28] cfg_data[29] cfg_data[30]}]
+set_input_delay  -clock cfg_clk -max 1000 $cfg_reserved
+set_input_delay  -clock cfg_clk -min 0    $cfg_reserved
 set_output_delay {*}$fabric -max 1000 [get_ports cfg_ready]
 set_output_delay {*}$fabric -min 0    [get_ports cfg_ready]
 
@@ -79,10 +91,13 @@ set_output_delay {*}$fabric -min 0   [get_ports scan_out[11]]
 # Resets
 # ---------------------------------------------------------------------------
 
-set_input_delay {*}$core   -max 444 [get_ports rst_n]
-set_input_delay {*}$core   -min 0   [get_ports rst_n]
-set_input_delay {*}$fabric -max 444 [get_ports cfg_rst_n]
-set_input_delay {*}$fabric -min 0   [get_ports cfg_rst_n]
+# Both resets are asynchronous and bounded below without the clock tree,
+# so their budgets count from the clock itself: a reference pin would add
+# the tree's latency to a wire that the bound is meant to hold alone.
+set_input_delay -clock clk     -max 444 [get_ports rst_n]
+set_input_delay -clock clk     -min 0   [get_ports rst_n]
+set_input_delay -clock cfg_clk -max 444 [get_ports cfg_rst_n]
+set_input_delay -clock cfg_clk -min 0   [get_ports cfg_rst_n]
 
 # rst_n is asynchronous and enters a two-flop synchronizer on clk. Its wire
 # to the first stage is bounded to one core period, and hold is not checked.

@@ -44,7 +44,7 @@ set core   [at_mean_arrival clk]
 set fabric [at_mean_arrival cfg_clk]
 
 # ports on clk, the chains 0 to 10 among them
-set inputs [get_ports {rst_n in_valid in_data* out_ready scan_en scan_in[0] scan_in[1] scan_in[2]
+set inputs [get_ports {in_valid in_data* out_ready scan_en scan_in[0] scan_in[1] scan_in[2]
                        scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]
                        scan_in[10]}]
 set outputs [get_ports {in_ready out_valid out_data* scan_out[0] scan_out[1] scan_out[2] scan_out[3]
@@ -56,25 +56,45 @@ set_output_delay {*}$core -max 3000 $outputs
 set_output_delay {*}$core -min 0    $outputs
 
 # ports on cfg_clk, the chain 11 among them
-set inputs [get_ports {cfg_rst_n cfg_valid cfg_data* scan_in[11]}]
+set inputs [get_ports {cfg_valid cfg_data[0] cfg_data[1] cfg_data[2] cfg_data[3] cfg_data[4] cfg_data[5]
+                       cfg_data[6] cfg_data[7] cfg_data[8] cfg_data[9] cfg_data[10] cfg_data[11]
+                       cfg_data[12] cfg_data[13] cfg_data[14] cfg_data[15] cfg_data[16] cfg_data[17]
+                       cfg_data[18] cfg_data[19] cfg_data[31] scan_in[11]}]
 set outputs [get_ports {cfg_ready scan_out[11]}]
 set_input_delay  {*}$fabric -max 3000 $inputs
 set_input_delay  {*}$fabric -min 0    $inputs
 set_output_delay {*}$fabric -max 3000 $outputs
 set_output_delay {*}$fabric -min 0    $outputs
 
+# Bits 30 to 20 of a configuration word reach no register. A reference pin
+# on a port without a path leaves the port an unconstrained endpoint, so
+# these take the budget against the clock itself.
+set cfg_reserved [get_ports {cfg_data[20] cfg_data[21] cfg_data[22] cfg_data[23] cfg_data[24] cfg_data[25]
+                             cfg_data[26] cfg_data[27] cfg_data[28] cfg_data[29] cfg_data[30]}]
+set_input_delay  -clock cfg_clk -max 3000 $cfg_reserved
+set_input_delay  -clock cfg_clk -min 0    $cfg_reserved
+
 # ---------------------------------------------------------------------------
 # Resets
 # ---------------------------------------------------------------------------
 
-# rst_n is asynchronous and enters a two-flop synchronizer on clk. Its wire
-# to the first stage is bounded to one core period, and hold is not checked.
-set_max_delay -ignore_clock_latency 888 -from [get_ports rst_n]
+# Both resets are asynchronous and bounded below without the clock tree,
+# so their budgets count from the clock itself: a reference pin would add
+# the tree's latency to a wire that the bound is meant to hold alone.
+set_input_delay -clock clk     -max 3000 [get_ports rst_n]
+set_input_delay -clock clk     -min 0    [get_ports rst_n]
+set_input_delay -clock cfg_clk -max 3000 [get_ports cfg_rst_n]
+set_input_delay -clock cfg_clk -min 0    [get_ports cfg_rst_n]
+
+# rst_n is asynchronous and enters a two-flop synchronizer on clk. With the
+# shift budget of 3 ns outside, its path to the first stage is bounded to
+# one shift period, and hold is not checked.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # cfg_rst_n is asynchronous and enters a two-flop synchronizer on cfg_clk,
 # bounded in the same way.
-set_max_delay -ignore_clock_latency 888 -from [get_ports cfg_rst_n]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # ---------------------------------------------------------------------------

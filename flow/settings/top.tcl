@@ -23,17 +23,25 @@ set signal_layers M2-M7
 # on the placement grid.
 set site_name      asap7sc7p5t
 set core_margin    1.08
-set spine_rows     40
+set spine_rows     44
 set channel_sites  160
 set sram_area      280.9
+
+# The global router's gcells are 0.57 um square from the die origin. These
+# margins put both spine edges 30 to 60 nm inside a gcell row that lies in
+# the spine, so that the tile pins, 37 nm deep, fall into gcells that the
+# tiles do not block. The die keeps 2H = 369.36 um.
+set core_bottom    0.27
+set core_top_space 0.81
 
 # west end: SRAM column, logic channel, SRAM column, gap to the tiles
 set west_channel_sites 160
 set west_gap_sites     20
 
-# rows keep this halo around every macro
+# rows keep this halo around every macro, and SRAMs in a column this gap
 set macro_halo_x   1.08
 set macro_halo_y   0.54
+set sram_gap       0.288
 
 set tap_cell       TAPCELL_ASAP7_75t_R
 set tap_distance   25
@@ -42,7 +50,11 @@ set tap_distance   25
 # Scan
 # ---------------------------------------------------------------------------
 
-set scan_tie_cell  TIELOx1_ASAP7_75t_R
+set scan_tie_cell      TIELOx1_ASAP7_75t_R
+set scan_core_chains   {8 9 10}
+set scan_fabric_chain  11
+set scan_column_width  4.0
+set scan_port_buffer   BUFx2_ASAP7_75t_R
 
 # ---------------------------------------------------------------------------
 # Power grid
@@ -60,6 +72,17 @@ set mesh_pitch     21.600
 # The platform gives M8 and M9 no resistance, so they take the values of
 # the extraction rules.
 set mesh_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# Cuts of the stacks from M5 to M8 stand this far apart, which keeps their
+# M6 and M7 pads clear of each other's spacing and end-of-line rules.
+set stack_cut_pitch 0.156
+
+# Every M5 strap in the spine would wall off the buses: its stack up to the
+# M8 pair fills the M6 tracks under the pair, and its rail vias take an M4
+# track at every rail. In the spine the stacks keep their middle cuts, and
+# each strap joins one rail in spine_rail_period.
+set spine_stack_height 0.30
+set spine_rail_period  4
 
 # ---------------------------------------------------------------------------
 # Chip routes on M7
@@ -83,3 +106,55 @@ set pin_corner_space 2.0
 # ---------------------------------------------------------------------------
 
 set place_density  0.65
+
+# Global placement holds the spine to this share of cells, so that its
+# tracks stay free for the buses and the rest goes to the channels.
+set spine_density  40
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+set hold_stages            {cts grt route eco final}
+set clock_wire_layer       M5
+set clock_layers           M4-M7
+set clock_root_buffer      BUFx12f_ASAP7_75t_R
+set clock_buffers          {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew         30
+set clock_cluster_size     24
+set clock_cluster_diameter 12
+set clock_trunk_buffer     BUFx12f_ASAP7_75t_R
+set clock_balance_tolerance 10
+set clock_padding_limit    12
+
+# clk arrivals at the top's and the tiles' flip-flops and at the SRAM
+# clock pins may spread by 100 ps. The tree is held to less, to leave
+# room for what routing adds.
+set clock_level_spread     80
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+
+set setup_margin  10
+set hold_margin   12
+set slew_margin   20
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# The tiles' M5 pins reach 84 nm into the tiles, past the edge of the gcell
+# row that holds the tile edge, so the global router counts one track of
+# overflow where it enters such a pin from the spine (8 of 11 tracks in the
+# first routed run). A few tracks are let through for these.
+set route_entry_overflow 20
+set route_time_limit     3600
+set fill_cells        {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ---------------------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------------------
+
+set eco_setup_margin  5
+set eco_hold_margin   5

@@ -40,7 +40,7 @@ set spine        [expr {$spine_rows * $site_height}]
 set channel      [expr {$channel_sites * $site_width}]
 set core_rows    [expr {2 * round($tile_rows) + $spine_rows}]
 set core_height  [expr {$core_rows * $site_height}]
-set die_height   [expr {$core_height + 2 * $core_margin}]
+set die_height   [expr {$core_height + $core_bottom + $core_top_space}]
 set die_width    [expr {2 * $die_height}]
 set core_sites   [expr {round(($die_width - 2 * $core_margin) / $site_width)}]
 set core_width   [expr {$core_sites * $site_width}]
@@ -54,7 +54,8 @@ if {$east_width < $sram_width + 2 * $macro_halo_x} {
     error [format "floorplan: the east end is only %.2f um wide" $east_width]
 }
 
-initialize_floorplan -site $site_name -rows $core_rows -sites $core_sites -core_space $core_margin
+initialize_floorplan -site $site_name -rows $core_rows -sites $core_sites \
+    -core_space [list $core_bottom $core_top_space $core_margin $core_margin]
 source $kit/openRoad/make_tracks.tcl
 align_tracks
 set_routing_layers -signal $signal_layers
@@ -82,7 +83,9 @@ foreach {name value} [list \
         "channel width"           $channel \
         "west end width"          $west_width \
         "east end width"          $east_width \
-        "core margin"             $core_margin \
+        "core margin, west/east"  $core_margin \
+        "core margin, south"      $core_bottom \
+        "core margin, north"      $core_top_space \
         "die height H"            $die_height \
         "die width W"             $die_width \
         "core area"               $core_area \

@@ -72,8 +72,31 @@ foreach entry $tiles {
 # ---------------------------------------------------------------------------
 
 # Banks b and b + 4 take the same write lane, so they face each other across
-# the logic channel. The columns stand flush with the north and west core
-# edges, and the configuration logic takes the corner below them.
+# the logic channel. Each column stands flush with the west core edge, two
+# banks above the spine and two below, so that the spine runs on through
+# the gap into the logic channel. A column without that gap blocks M1 to
+# M4 across the spine's whole height, and the samples and settings that
+# leave the channel for the tiles then crowd over it. The configuration
+# logic takes the corner below the columns. SRAMs in a column keep a gap,
+# because their pins and obstructions come too close to each other where
+# they abut. The macro placer lifts an SRAM onto the pitch of its pin
+# layer, so every SRAM starts on that pitch.
+set sram_grid  [[[[ord::get_db] getTech] findLayer M4] getPitch]
+set sram_pitch [expr {$sram_height + $sram_gap}]
+
+# Slots 0 and 1 stand above the spine and 2 and 3 below it, slot 1 and 2
+# next to it, each moved off the spine onto the pin pitch.
+proc sram_y {slot} {
+    upvar #0 spine_top spine_top spine_low spine_low macro_halo_y halo sram_pitch pitch \
+        sram_height height sram_grid grid dbu dbu
+    if {$slot < 2} {
+        set y [expr {$spine_top + $halo + (1 - $slot) * $pitch}]
+        return [expr {ceil($y * $dbu / $grid) * $grid / $dbu}]
+    }
+    set y [expr {$spine_low - $halo - ($slot - 2) * $pitch - $height}]
+    expr {floor($y * $dbu / $grid) * $grid / $dbu}
+}
+
 proc bank_of {inst} {
     regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank
     return $bank
@@ -91,7 +114,7 @@ if {[llength $banks] != 8} {
 }
 foreach entry $banks {
     lassign $entry bank inst
-    set y [expr {$core_top - ($bank % 4 + 1) * $sram_height}]
+    set y [sram_y [expr {$bank % 4}]]
     if {$bank < 4} {
         place_fixed $inst $core_left $y MY
     } else {
@@ -118,12 +141,7 @@ if {[llength $banks] != 4} {
 set x [expr {$core_right - $sram_width}]
 foreach entry $banks {
     lassign $entry bank inst
-    if {$bank < 2} {
-        set y [expr {$spine_top + $macro_halo_y + (1 - $bank) * $sram_height}]
-    } else {
-        set y [expr {$spine_low - $macro_halo_y - ($bank - 1) * $sram_height}]
-    }
-    place_fixed $inst $x $y R0
+    place_fixed $inst $x [sram_y $bank] R0
 }
 
 # ---------------------------------------------------------------------------

@@ -37,9 +37,11 @@ add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing \
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
-# The default via arrays break the kit's cut spacing above M6, so the stack
-# cuts stand 78 nm apart on M6 and M7 and 114 nm apart between M8 and M9.
-add_pdn_connect -grid top -layers {M5 M8} -split_cuts {M6 0.078 M7 0.078}
+# The default via arrays break the kit's cut spacing above M6, so the stacks
+# from M5 are split into single cuts, and the cuts from M8 to M9 stand
+# 114 nm apart. The reserved M7 bands are obstructions by now, which keeps
+# every stack out of them.
+add_pdn_connect -grid top -layers {M5 M8} -split_cuts [list M6 $stack_cut_pitch M7 $stack_cut_pitch]
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # ---------------------------------------------------------------------------
@@ -50,7 +52,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # crosses them, so they take a fixed share of M6 and M7.
 define_pdn_grid -macro -name tiles -cells $tile_cell -voltage_domains CORE \
     -halo [list $macro_halo_x $macro_halo_y]
-add_pdn_connect -grid tiles -layers {M5 M8} -split_cuts {M6 0.078 M7 0.078}
+add_pdn_connect -grid tiles -layers {M5 M8} -split_cuts [list M6 $stack_cut_pitch M7 $stack_cut_pitch]
 
 # The SRAMs' supply pins are M4 bars, which the top's M5 straps cross.
 define_pdn_grid -macro -name srams -cells $sram_cell -voltage_domains CORE \
@@ -58,6 +60,89 @@ define_pdn_grid -macro -name srams -cells $sram_cell -voltage_domains CORE \
 add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
+
+# ---------------------------------------------------------------------------
+# Spine straps
+# ---------------------------------------------------------------------------
+
+proc shape_layer {sbox} {
+    if {![$sbox isVia]} {
+        return [[$sbox getTechLayer] getName]
+    }
+    set via [$sbox getTechVia]
+    if {$via eq "NULL"} {
+        set via [$sbox getBlockVia]
+    }
+    [$via getBottomLayer] getName
+}
+
+# Only the spine's own rows count, between the tile halos and from the west
+# tile edge to the east one, where every rail spans the whole spine.
+set spine_box [list [tcl::mathfunc::min {*}[lmap entry $tiles {[[lindex $entry 0] getBBox] xMin}]] \
+                    [expr {round(($spine_low + $macro_halo_y) * $dbu)}] \
+                    [tcl::mathfunc::max {*}[lmap entry $tiles {[[lindex $entry 0] getBBox] xMax}]] \
+                    [expr {round(($spine_top - $macro_halo_y) * $dbu)}]]
+
+proc inside {sbox box} {
+    lassign $box x0 y0 x1 y1
+    expr {[$sbox xMin] >= $x0 && [$sbox xMax] <= $x1 && [$sbox yMin] >= $y0 && [$sbox yMax] <= $y1}
+}
+
+set stack_half [expr {round($spine_stack_height * $dbu / 2)}]
+set removed 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    set shapes {}
+    set mesh {}
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            set layer [shape_layer $sbox]
+            if {$layer eq "M8" && ![$sbox isVia] && [$sbox yMax] > [lindex $spine_box 1]
+                    && [$sbox yMin] < [lindex $spine_box 3]} {
+                lappend mesh [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+            }
+            if {[inside $sbox $spine_box]} {
+                lappend shapes [list $sbox $layer]
+            }
+        }
+    }
+
+    # Stack cuts and pads away from the middle of their M8 strap
+    set rails {}
+    foreach entry $shapes {
+        lassign $entry sbox layer
+        set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+        set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+        if {$layer in {M6 M7} || ($layer eq "M5" && [$sbox isVia])} {
+            set near 0
+            foreach middle $mesh {
+                if {abs($y - $middle) <= $stack_half} {
+                    set near 1
+                }
+            }
+            if {!$near} {
+                odb::dbSBox_destroy $sbox
+                incr removed
+            }
+        } elseif {$layer in {M2 M3 M4} && ([$sbox isVia] || $layer eq "M3")} {
+            dict lappend rails $x [list $y $sbox]
+        }
+    }
+
+    # Rail vias: strap k keeps the rails whose index is k modulo the period
+    set strap 0
+    foreach x [lsort -integer [dict keys $rails]] {
+        set levels [lsort -integer -unique [lmap entry [dict get $rails $x] {lindex $entry 0}]]
+        foreach entry [dict get $rails $x] {
+            lassign $entry y sbox
+            if {([lsearch -exact -integer $levels $y] - $strap) % $spine_rail_period} {
+                odb::dbSBox_destroy $sbox
+                incr removed
+            }
+        }
+        incr strap
+    }
+}
+puts "pdn: $removed shapes of stacks and rail vias taken out of the spine"
 
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning

@@ -4,12 +4,27 @@
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+# The layout tool's own settings, which the database keeps for later stages
+if {[info exists ::env(FLOW_HOOKS)]} {
+    source $::env(FLOW_HOOKS)
+}
 
 # ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 
+# The spine's density cap steers global placement only. Under a partial
+# blockage the legalizer would take the fixed tap cells for faults.
+set spine_area [list [expr {double([$core xMin]) / $dbu}] \
+               [expr {double([[[$block findInst u_tile_1] getBBox] yMax]) / $dbu}] \
+               [expr {double([$core xMax]) / $dbu}] \
+               [expr {double([[[$block findInst u_tile_0] getBBox] yMin]) / $dbu}]]
+set spine_cap [create_blockage -region $spine_area -max_density $spine_density]
+
 global_placement -timing_driven -routability_driven -density $place_density
+odb::dbBlockage_destroy $spine_cap
 
 # ---------------------------------------------------------------------------
 # Electrical and timing repair

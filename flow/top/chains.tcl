@@ -1,0 +1,227 @@
+# ===========================================================================
+# chains.tcl : top scan chains stitched by location
+# ===========================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The clock port behind a clock pin, through buffers, inverters and gates
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set input [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "CLK" : "A"}]
+        set next [$inst findITerm $input]
+        if {$next eq "NULL"} {
+            break
+        }
+        set net [$next getNet]
+    }
+    error "chains: no clock port behind [[$iterm getInst] getName]"
+}
+
+# ---------------------------------------------------------------------------
+# Scan flip-flops by clock, and their tie cells
+# ---------------------------------------------------------------------------
+
+set flops [dict create clk {} cfg_clk {}]
+foreach inst [$block getInsts] {
+    if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+        dict lappend flops [clock_port [$inst findITerm CLK]] $inst
+    }
+}
+if {[dict size $flops] != 2} {
+    error "chains: flip-flops on clocks [dict keys $flops], not clk and cfg_clk"
+}
+
+# Each SI still reads a tie cell of its own from the swap. Ties that serve
+# nothing else go with it.
+set removed 0
+foreach inst [concat {*}[dict values $flops]] {
+    set net [[$inst findITerm SI] getNet]
+    if {$net eq "NULL"} continue
+    [$inst findITerm SI] disconnect
+    set loads 0
+    set ties {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^TIE} [[[$iterm getInst] getMaster] getName]]} {
+            lappend ties [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {!$loads && [llength [$net getBTerms]] == 0} {
+        foreach tie $ties {
+            odb::dbInst_destroy $tie
+            incr removed
+        }
+        odb::dbNet_destroy $net
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Order by location
+# ---------------------------------------------------------------------------
+
+# The clk flip-flops are cut into bands of equal count from west to east,
+# one a chain. Each chain runs through its band in columns, up one and down
+# the next, so that every hop stays short. The cfg_clk chain does the same
+# in the south-west corner.
+set column_width [expr {round($scan_column_width * $dbu)}]
+
+proc snake {entries column_width} {
+    set columns {}
+    foreach entry $entries {
+        dict lappend columns [expr {[lindex $entry 1] / $column_width}] $entry
+    }
+    set order {}
+    set upward 1
+    foreach column [lsort -integer [dict keys $columns]] {
+        set members [lsort -integer -index 2 [dict get $columns $column]]
+        if {!$upward} {
+            set members [lreverse $members]
+        }
+        lappend order {*}[lmap entry $members { lindex $entry 0 }]
+        set upward [expr {!$upward}]
+    }
+    return $order
+}
+
+set chains {}
+set ranked [lsort -integer -index 1 [lmap inst [dict get $flops clk] { list $inst {*}[center $inst] }]]
+set per_chain [expr {([llength $ranked] + [llength $scan_core_chains] - 1) / [llength $scan_core_chains]}]
+foreach chain $scan_core_chains {
+    set first [expr {[lsearch -exact $scan_core_chains $chain] * $per_chain}]
+    dict set chains $chain [snake [lrange $ranked $first [expr {$first + $per_chain - 1}]] $column_width]
+}
+dict set chains $scan_fabric_chain \
+    [snake [lmap inst [dict get $flops cfg_clk] { list $inst {*}[center $inst] }] $column_width]
+
+# A chain must not end on the first stage of a synchronizer, whose input
+# is asynchronous to the capture: such a flip-flop moves one place up.
+dict for {chain order} $chains {
+    set last [lindex $order end]
+    if {[regexp {_sync[./]meta} [string map {\\ {}} [$last getName]]]} {
+        dict set chains $chain [linsert [lrange $order 0 end-1] end-1 $last]
+    }
+}
+
+set hops 0.0
+dict for {chain order} $chains {
+    foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+        lassign [center $from] x0 y0
+        lassign [center $to] x1 y1
+        set hops [expr {$hops + double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Stitching
+# ---------------------------------------------------------------------------
+
+# scan_in gets a buffer beside its pin. The buffer that drives scan_out from
+# a tie cell in the netlist is moved to the last flip-flop of the chain.
+set input_buffer [[ord::get_db] findMaster $scan_port_buffer]
+set lengths {}
+dict for {chain order} $chains {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set port_net [$port getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $port connect $port_net
+    }
+    set buffer [odb::dbInst_create $block $input_buffer scan_in_buffer_$chain]
+    set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] - 2 * $dbu}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $port_net
+    set net [odb::dbNet_create $block scan_in_buffered_$chain]
+    [$buffer findITerm Y] connect $net
+
+    foreach inst $order {
+        [$inst findITerm SI] connect $net
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block [$inst getName]_scan]
+            [$inst findITerm QN] connect $net
+        }
+    }
+
+    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set drivers {}
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        }
+    }
+    if {[llength $drivers] != 1} {
+        error "chains: scan_out\[$chain\] has [llength $drivers] drivers"
+    }
+    set input [[lindex $drivers 0] findITerm A]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $net
+    set left 0
+    foreach iterm [$old getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr left
+        }
+    }
+    if {!$left} {
+        foreach iterm [$old getITerms] {
+            odb::dbInst_destroy [$iterm getInst]
+            incr removed
+        }
+        odb::dbNet_destroy $old
+    }
+    lappend lengths [llength $order]
+}
+puts [format "chains: chains %s hold %s flip-flops, %.0f um between them, %d tie cells removed" \
+    [join [dict keys $chains] /] [join $lengths /] $hops $removed]
+
+# ---------------------------------------------------------------------------
+# Chain order for the scan flush test
+# ---------------------------------------------------------------------------
+
+set channel [open $build/scan_chains.txt w]
+puts $channel "# scan_chains.txt : shift order of the top chains, written by flow/top/chains.tcl"
+puts $channel "# chain position instance (flat name as in the netlist, without escapes)"
+puts $channel "# chains 0 to 7 run through the four chains of tile 0 to 7, wired in the RTL"
+dict for {chain order} $chains {
+    set position 0
+    foreach inst $order {
+        puts $channel "$chain $position [string map {\\ {}} [$inst getName]]"
+        incr position
+    }
+}
+close $channel
+
+# ---------------------------------------------------------------------------
+# Repair and legal placement
+# ---------------------------------------------------------------------------
+
+# scan_en is constant in this mode, so only -case_ports gives it a tree.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement -verbose
+global_connect

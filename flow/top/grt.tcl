@@ -1,0 +1,89 @@
+# ===========================================================================
+# grt.tcl : global routing, repair on routes, antenna check
+# ===========================================================================
+
+source flow/top/clock_figures.tcl
+source flow/top/corner_views.tcl
+
+# Runs a full global route and returns its overflow in tracks, which the
+# router prints as the total of its last congestion report.
+proc route_with_overflow {log} {
+    log_begin $log
+    global_route -allow_congestion -verbose -congestion_iterations 100 \
+        -congestion_report_file $::reports/grt_congestion.rpt
+    log_end
+    set text [read_text $log]
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $text -> overflow]} {
+        error "grt: no congestion total in $log"
+    }
+    return $overflow
+}
+
+# ---------------------------------------------------------------------------
+# Global routing
+# ---------------------------------------------------------------------------
+
+# Signals stay on M2 to M7 and keep off the chip's M7 bands, which are
+# obstructions since the floorplan. M8 and M9 carry the supply mesh alone.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set overflow [route_with_overflow $reports/grt_first.log]
+puts "grt: first global route, overflow $overflow tracks"
+
+# ---------------------------------------------------------------------------
+# Repair on the routes
+# ---------------------------------------------------------------------------
+
+# Only slew, load and fanout are repaired here. Setup and hold repairs on
+# these routes added over a thousand hold buffers to the spine and took the
+# overflow from 42 to over 1,800 tracks, so timing is repaired on the
+# extracted routes instead.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -case_ports -slew_margin $slew_margin
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+global_connect
+
+# The repair's incremental routes are routed again in full, so that the
+# guides for detailed routing and the overflow below are one route's.
+set overflow [route_with_overflow $reports/grt_final.log]
+puts "grt: global route after repair, overflow $overflow tracks"
+set channel [open $reports/grt_overflow.txt w]
+puts $channel $overflow
+close $channel
+
+# ---------------------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------------------
+
+# The kit's technology LEF states no antenna rules and offers no diode, so
+# there is nothing to repair. The check stays to catch a LEF that does.
+set antennas [check_antennas -report_file $reports/grt_antennas.rpt]
+if {$antennas} {
+    error "grt: $antennas antenna violations on the global routes"
+}
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} \
+    -digits 1 > $reports/grt_worst.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 >> $reports/grt_worst.rpt
+
+set summary $reports/grt_summary.rpt
+file delete $summary
+tee -file $summary -append [list puts "global route overflow $overflow tracks"]
+foreach corner $corners {
+    report_levels $corner $summary
+    set line [format "%s setup %.1f ps (total %.1f ps), hold %.1f ps" $corner \
+        [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+        [worst_slack -min -scene $corner]]
+    tee -file $summary -append [list puts $line]
+}
+tee -file $summary -append {report_clock_skew -digits 1}
+tee -file $summary -append {report_design_area}
+tee -file $summary -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}

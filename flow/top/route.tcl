@@ -1,0 +1,48 @@
+# ===========================================================================
+# route.tcl : detailed routing and filler cells of the top
+# ===========================================================================
+
+source flow/top/corner_views.tcl
+
+# ---------------------------------------------------------------------------
+# Entry from global routing
+# ---------------------------------------------------------------------------
+
+# Detailed routing takes long and mends no overflow, so it starts only from
+# global routes without overflow. Their timing is reported, and repaired on
+# the extracted routes.
+set overflow [string trim [read_text $reports/grt_overflow.txt]]
+estimate_parasitics -global_routing
+puts [format "route: at global routing overflow %d tracks, setup %.1f ps, hold %.1f ps" \
+    $overflow [worst_slack -max] [worst_slack -min]]
+if {$overflow > $route_entry_overflow} {
+    error "route: global routes overflow by $overflow tracks"
+}
+
+# ---------------------------------------------------------------------------
+# Detailed routing
+# ---------------------------------------------------------------------------
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $reports/route_drc.rpt -verbose 1 -droute_time_limit $route_time_limit
+finish_route
+
+# ---------------------------------------------------------------------------
+# Filler cells and supplies
+# ---------------------------------------------------------------------------
+
+# Fillers carry the rails only, so they go in after the wires without
+# touching them.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+set markers [detailed_route_num_drvs]
+puts "route: $markers markers left by the router"
+check_power_grid -net VDD
+check_power_grid -net VSS
