@@ -338,3 +338,27 @@ own-checks:
 # Each own check fails on its planted fault.
 own-faults:
 	BUILD=$(BUILD) tests/run_own_faults.sh
+
+# ---------------------------------------------------------------------------
+# Sign-off and hand-off
+# ---------------------------------------------------------------------------
+
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: signoff handoff
+
+# One whole run at a time, the tile first, since the top's levels check
+# reads the tile's verdict.
+signoff: tile top
+	signoff run signoff/cdeq_tile.toml -j $(THREADS)
+	signoff run signoff/cdeq_top.toml -j $(THREADS)
+	$(MAKE) own-checks
+
+handoff: tile top
+	@mkdir -p $(HANDOFF)
+	cp $(TOP)/final.gds $(HANDOFF)/cdeq_top.gds
+	cp $(TOP)/final.v $(HANDOFF)/cdeq_top.v
+	cp $(TOP_HANDOFF) $(HANDOFF)/
+	cp $(TILE)/final.v $(HANDOFF)/cdeq_tile.v
+	cp $(TILE)/final_ss.spef $(TILE)/final_ff.spef $(TILE)/final_tt.spef $(TILE_HANDOFF) $(HANDOFF)/
+	cp constraints/cdeq_top.func.sdc constraints/cdeq_top.shift.sdc $(HANDOFF)/

@@ -20,7 +20,7 @@ LEF                 ``cdeq_top.lef`` abstract, pins and obstructions to M7
 Liberty             ``cdeq_top_ss.lib``, ``cdeq_top_tt.lib``,
                     ``cdeq_top_ff.lib``, one corner per characterization
 Netlist             ``cdeq_top.v`` and ``cdeq_tile.v``
-SPEF                per level and corner
+SPEF                the tile's per corner; the top's in ``build/cdeq_top``
 SDC                 ``cdeq_top.func.sdc`` and ``cdeq_top.shift.sdc``
 ==================  ======================================================
 
