@@ -8,3 +8,10 @@
 # 10,675 nets into or over blocks) and took the overflow from 55 to 5,435
 # tracks. The setting is kept in the database, so later stages keep it.
 set_signoff_parts -noise_cures 0
+
+# Detailed routing of the top: wires may leave the tracks, which gives the
+# climbs from the spine to M6 over the tiles room on M7. The first call
+# stops once its count falls slowly (1,104 markers left after six rounds),
+# and a second call with a time limit routes on to none.
+set ::route_options       {-spread_off_track}
+set ::route_again_options {-spread_off_track -droute_time_limit 1800}
