@@ -149,7 +149,6 @@ set slew_margin   20
 # overflow where it enters such a pin from the spine (8 of 11 tracks in the
 # first routed run). A few tracks are let through for these.
 set route_entry_overflow 20
-set route_time_limit     3600
 set fill_cells        {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ---------------------------------------------------------------------------

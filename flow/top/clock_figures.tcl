@@ -100,3 +100,12 @@ proc report_levels {corner file} {
     puts [join $lines \n]
     return $figures
 }
+
+# How much later than the top's flip-flops, on average at SS, the tiles'
+# flip-flops see the clock, in ps.
+proc level_gap {} {
+    set figures [level_arrivals SS]
+    lassign [register_latency SS] top
+    lassign [dict get $figures tiles] first last
+    expr {($first + $last) / 2 - $top}
+}

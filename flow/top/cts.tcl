@@ -105,13 +105,6 @@ set ::clock_tree_built 1
 read_constraints $sdc_file
 estimate_parasitics -placement
 
-proc level_gap {} {
-    set figures [level_arrivals SS]
-    lassign [register_latency SS] top
-    lassign [dict get $figures tiles] first last
-    expr {($first + $last) / 2 - $top}
-}
-
 set tile_loads [list [[$block findInst tile_clock_centre] findITerm A]]
 set padding 0
 set gap [level_gap]

@@ -1,21 +1,86 @@
 # ===========================================================================
-# eco.tcl : repair round on the routed top where timing misses
+# eco.tcl : level balance and repair round on the routed top
 # ===========================================================================
 
+source flow/top/clock_figures.tcl
 source flow/top/corner_views.tcl
 
 set block [ord::get_db_block]
-
-# ---------------------------------------------------------------------------
-# Misses on the extracted routes
-# ---------------------------------------------------------------------------
 
 foreach corner $corners {
     read_spef -corner $corner $build/route_[string tolower $corner].spef
 }
 
-set setup  [worst_slack -max]
-set hold   [worst_slack -min]
+# ---------------------------------------------------------------------------
+# Balance of the levels on the extracted routes
+# ---------------------------------------------------------------------------
+
+# The tree was balanced on estimated wires, which read the top's deep
+# register tree far slower than its routes turn out, while the tiles' own
+# delay stands as their views give it. Padding buffers of the tile trunk go,
+# or the register tree's root gets more, by the delay that one padding
+# buffer has on the routes.
+proc pad_delay {pad} {
+    expr {[pin_arrival [get_pins [$pad getName]/Y] SS] - [pin_arrival [get_pins [$pad getName]/A] SS]}
+}
+
+set gap [level_gap]
+puts [format "eco: tile flip-flops %.1f ps after the top's at SS on the routes" $gap]
+set changed {}
+set tile_pads [lsort -dictionary [lmap inst [$block getInsts] {
+    if {![string match tile_clock_pad_* [$inst getName]]} continue
+    set inst
+}]]
+set step 20.0
+if {[llength $tile_pads]} {
+    set step [pad_delay [lindex $tile_pads 0]]
+}
+set count [expr {round(abs($gap) / $step)}]
+if {abs($gap) > $clock_balance_tolerance && $gap > 0} {
+    while {$count > 0 && [llength $tile_pads]} {
+        set pad [lindex $tile_pads 0]
+        set tile_pads [lrange $tile_pads 1 end]
+        set input [[$pad findITerm A] getNet]
+        set output [[$pad findITerm Y] getNet]
+        unset_dont_touch [get_cells [$pad getName]]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $pad} {
+                $iterm disconnect
+                $iterm connect $input
+                lappend changed [$iterm getInst]
+            }
+        }
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $output
+        incr count -1
+    }
+    set top_loads [lmap iterm [[[$block findBTerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "tile_clock_entry"} continue
+        set iterm
+    }]
+    for {set pad 1} {$pad <= $count} {incr pad} {
+        set buffer [insert_buffer -load_pins $top_loads -load_pins_on_diff_nets -buffer_cell $clock_root_buffer \
+            -buffer_name clock_eco_pad_$pad -net_name clock_eco_pad_$pad]
+        set top_loads [list [$buffer findITerm A]]
+        lappend changed $buffer
+    }
+} elseif {abs($gap) > $clock_balance_tolerance} {
+    set loads [list [[$block findInst tile_clock_centre] findITerm A]]
+    for {set pad 1} {$pad <= $count} {incr pad} {
+        set buffer [insert_buffer -load_pins $loads -buffer_cell $clock_trunk_buffer \
+            -buffer_name tile_clock_eco_pad_$pad -net_name tile_clock_eco_pad_$pad]
+        set loads [list [$buffer findITerm A]]
+        lappend changed $buffer
+    }
+}
+puts "eco: [llength $changed] cells of the clock trees changed"
+
+# ---------------------------------------------------------------------------
+# Misses on the extracted routes
+# ---------------------------------------------------------------------------
+
+set setup [worst_slack -max]
+set hold  [worst_slack -min]
 
 # The timer gives the constant scan enable tree no slew, while sign-off
 # holds it to the limits too, so limits are counted with it free.
@@ -29,10 +94,12 @@ puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d limit violations" $set
 # Repair round
 # ---------------------------------------------------------------------------
 
-if {$setup < 0 || $hold < 0 || $limits > 0} {
+if {[llength $changed] || $setup < 0 || $hold < 0 || $limits > 0} {
     set masters {}
     foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
+        if {$inst ni $changed} {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
+        }
     }
 
     remove_fillers
@@ -42,7 +109,6 @@ if {$setup < 0 || $hold < 0 || $limits > 0} {
     repair_timing -hold -hold_margin $eco_hold_margin
 
     # Only new and resized cells move, so that the wires of the others stay.
-    set changed {}
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -77,9 +143,18 @@ if {$setup < 0 || $hold < 0 || $limits > 0} {
     global_route -end_incremental
     puts "eco: [llength $changed] cells changed, [dict size $nets] nets routed again"
 
+    set route_options {}
+    set route_again_options {}
+    if {[info exists ::env(FLOW_HOOKS)]} {
+        source $::env(FLOW_HOOKS)
+    }
     lassign [split $signal_layers -] bottom_layer top_layer
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-        -output_drc $reports/eco_drc.rpt -verbose 1
+        -output_drc $reports/eco_drc.rpt -verbose 1 {*}$route_options
+    if {[detailed_route_num_drvs]} {
+        detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+            -output_drc $reports/eco_drc.rpt -verbose 1 {*}$route_again_options
+    }
     filler_placement $fill_cells
     global_connect
     check_placement -verbose

@@ -23,10 +23,20 @@ if {$overflow > $route_entry_overflow} {
 # Detailed routing
 # ---------------------------------------------------------------------------
 
+# The layout tool's own options of detailed routing, and a second call for
+# what the first leaves
+set route_options {}
+set route_again_options {}
+if {[info exists ::env(FLOW_HOOKS)]} {
+    source $::env(FLOW_HOOKS)
+}
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $reports/route_drc.rpt -verbose 1 -droute_time_limit $route_time_limit
-finish_route
+    -output_drc $reports/route_drc.rpt -verbose 1 {*}$route_options
+if {[detailed_route_num_drvs]} {
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $reports/route_drc.rpt -verbose 1 {*}$route_again_options
+}
 
 # ---------------------------------------------------------------------------
 # Filler cells and supplies
