@@ -2,12 +2,24 @@
 # layout_hooks.tcl : layout tool settings outside OpenROAD's commands
 # ===========================================================================
 
+# The flow sources this file once the design is open, in every stage of
+# both levels.
+
+# Electrical repair that also buffers the nets of ports held by case
+# analysis, such as scan_en in the functional mode, which would otherwise
+# keep every load on the port (RSZ-9702).
+proc repair_design_ports {args} {
+    repair_design -case_ports {*}$args
+}
+
 # laypnr's repairs buffer nets that run over hardened blocks against
 # crosstalk, which no limit of the specification asks for. At the top one
 # repair_design on global routes inserted 11,615 such buffers (RSZ-9972,
 # 10,675 nets into or over blocks) and took the overflow from 55 to 5,435
-# tracks. The setting is kept in the database, so later stages keep it.
-set_signoff_parts -noise_cures 0
+# tracks. The tile keeps the default, with which it was signed off.
+if {$::level eq "top"} {
+    set_signoff_parts -noise_cures 0
+}
 
 # Detailed routing of the top: wires may leave the tracks, which gives the
 # climbs from the spine to M6 over the tiles room on M7. The first call
