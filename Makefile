@@ -48,7 +48,7 @@ endef
 
 TILE_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cdeq_tile.json"))["files"]))')
 TILE_SDC      := constraints/cdeq_tile.func.sdc
-TILE_SETTINGS := flow/settings/tile.tcl $(COMMON_FLOW)
+TILE_SETTINGS := flow/settings/tile.tcl $(COMMON_FLOW) tools/layout_hooks.tcl
 TILE_FLOORPLAN_STEPS := floorplan scan pdn pins
 TILE_VIEWS    := $(TILE)/views
 TILE_HANDOFF  := $(TILE_VIEWS)/cdeq_tile.lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/cdeq_tile_$(corner).lib)

@@ -3,7 +3,7 @@
 # ===========================================================================
 
 TOP_SETTINGS        := flow/settings/top.tcl $(COMMON_FLOW) flow/top/corner_views.tcl flow/top/clock_figures.tcl \
-                       tools/layout_hooks.tcl
+                       flow/top/repair.tcl tools/layout_hooks.tcl
 TOP_FLOORPLAN_STEPS := floorplan macros scan reserve pdn pins
 TOP_FLOORPLAN_FLOW  := $(TOP_FLOORPLAN_STEPS:%=flow/top/%.tcl) flow/tile/scan.tcl
 TOP_PICTURE_LEFS    := $(KIT)/lef/$(SRAM).lef $(TILE_VIEWS)/cdeq_tile.lef

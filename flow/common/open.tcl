@@ -68,3 +68,17 @@ if {$::env(FLOW_INPUT) ne "netlist"} {
 
 # Small cells crowd the pins, and these flip-flops have no scan twin.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# ---------------------------------------------------------------------------
+# Layout tool settings
+# ---------------------------------------------------------------------------
+
+# Electrical repair of every net, ports held by case analysis included. A
+# layout tool that needs an option for those ports defines its own version
+# in the hooks file that FLOW_HOOKS names.
+proc repair_design_ports {args} {
+    repair_design {*}$args
+}
+if {[info exists ::env(FLOW_HOOKS)]} {
+    source $::env(FLOW_HOOKS)
+}

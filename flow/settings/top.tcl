@@ -106,6 +106,7 @@ set pin_corner_space 2.0
 # ---------------------------------------------------------------------------
 
 set place_density  0.65
+set port_buffer    BUFx2_ASAP7_75t_R
 
 # Global placement holds the spine to this share of cells, so that its
 # tracks stay free for the buses and the rest goes to the channels.

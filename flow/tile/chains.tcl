@@ -162,7 +162,7 @@ close $channel
 # ---------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_ports
 detailed_placement
 check_placement -verbose
 global_connect

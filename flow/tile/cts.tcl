@@ -58,7 +58,7 @@ set ::clock_tree_built 1
 read_constraints $sdc_file
 estimate_parasitics -placement
 
-repair_design -case_ports -slew_margin $slew_margin
+repair_design_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

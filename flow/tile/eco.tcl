@@ -35,7 +35,7 @@ if {$setup < 0 || $hold < 0 || $limits > 0} {
 
     remove_fillers
     global_route -start_incremental
-    repair_design -case_ports
+    repair_design_ports
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
 

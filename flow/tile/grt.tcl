@@ -17,9 +17,10 @@ global_route -congestion_report_file $reports/grt_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 
-# The scan enable is constant in this mode, so only -case_ports repairs its
-# tree, and the margin covers what extraction adds to its long nets.
-repair_design -case_ports -slew_margin $slew_margin
+# The scan enable is constant in this mode, so only a repair that takes the
+# ports under case analysis repairs its tree, and the margin covers what
+# extraction adds to its long nets.
+repair_design_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -16,7 +16,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 # analysis in this mode, which buffer_ports skips, so repair builds its tree.
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
-repair_design -case_ports
+repair_design_ports
 
 # ---------------------------------------------------------------------------
 # Legal placement

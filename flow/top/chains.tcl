@@ -2,6 +2,8 @@
 # chains.tcl : top scan chains stitched by location
 # ===========================================================================
 
+source flow/top/repair.tcl
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -219,9 +221,8 @@ close $channel
 # Repair and legal placement
 # ---------------------------------------------------------------------------
 
-# scan_en is constant in this mode, so only -case_ports gives it a tree.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_electrical
 detailed_placement
 check_placement -verbose
 global_connect

@@ -4,6 +4,7 @@
 
 source flow/top/clock_figures.tcl
 source flow/top/corner_views.tcl
+source flow/top/repair.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -140,7 +141,7 @@ read_constraints $sdc_file
 set_dont_touch [get_cells $trunk]
 estimate_parasitics -placement
 
-repair_design -case_ports -slew_margin $slew_margin
+repair_electrical -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -4,6 +4,7 @@
 
 source flow/top/clock_figures.tcl
 source flow/top/corner_views.tcl
+source flow/top/repair.tcl
 
 set block [ord::get_db_block]
 
@@ -36,13 +37,14 @@ if {[llength $tile_pads]} {
     set step [pad_delay [lindex $tile_pads 0]]
 }
 set count [expr {round(abs($gap) / $step)}]
+set trunk [get_cells tile_clock_*]
+unset_dont_touch $trunk
 if {abs($gap) > $clock_balance_tolerance && $gap > 0} {
     while {$count > 0 && [llength $tile_pads]} {
         set pad [lindex $tile_pads 0]
         set tile_pads [lrange $tile_pads 1 end]
         set input [[$pad findITerm A] getNet]
         set output [[$pad findITerm Y] getNet]
-        unset_dont_touch [get_cells [$pad getName]]
         foreach iterm [$output getITerms] {
             if {[$iterm getInst] ne $pad} {
                 $iterm disconnect
@@ -73,6 +75,7 @@ if {abs($gap) > $clock_balance_tolerance && $gap > 0} {
         lappend changed $buffer
     }
 }
+set_dont_touch [get_cells tile_clock_*]
 puts "eco: [llength $changed] cells of the clock trees changed"
 
 # ---------------------------------------------------------------------------
@@ -104,7 +107,7 @@ if {[llength $changed] || $setup < 0 || $hold < 0 || $limits > 0} {
 
     remove_fillers
     global_route -start_incremental
-    repair_design -case_ports
+    repair_electrical
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -4,6 +4,7 @@
 
 source flow/top/clock_figures.tcl
 source flow/top/corner_views.tcl
+source flow/top/repair.tcl
 
 # Runs a full global route and returns its overflow in tracks, which the
 # router prints as the total of its last congestion report.
@@ -39,7 +40,7 @@ puts "grt: first global route, overflow $overflow tracks"
 # extracted routes instead.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -case_ports -slew_margin $slew_margin
+repair_electrical -slew_margin $slew_margin
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -2,14 +2,11 @@
 # place.tcl : timing-driven placement, repair and reports of the top
 # ===========================================================================
 
+source flow/top/repair.tcl
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
-
-# The layout tool's own settings, which the database keeps for later stages
-if {[info exists ::env(FLOW_HOOKS)]} {
-    source $::env(FLOW_HOOKS)
-}
 
 # ---------------------------------------------------------------------------
 # Global placement
@@ -26,13 +23,20 @@ set spine_cap [create_blockage -region $spine_area -max_density $spine_density]
 global_placement -timing_driven -routability_driven -density $place_density
 odb::dbBlockage_destroy $spine_cap
 
+# Global placement stops with several hundred cells still over the tiles,
+# which the legalizer then moves by up to 50 um. Repair starts from legal
+# places, or the slack it wins is lost again.
+detailed_placement
+
 # ---------------------------------------------------------------------------
 # Electrical and timing repair
 # ---------------------------------------------------------------------------
 
-# scan_en is held by case analysis in this mode, and still needs a tree.
+# Every switching port gets a buffer of its own. The port buffering leaves
+# out scan_en, which is held by case analysis, and repair builds its tree.
 estimate_parasitics -placement
-repair_design -case_ports
+buffer_ports -buffer_cell $port_buffer
+repair_electrical
 
 # The spine nets cross the die, and the slew buffers of the electrical
 # repair are too slow for them at SS.
