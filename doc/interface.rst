@@ -12,26 +12,26 @@ Fortepiano-CDEQ interface
 The ports of ``cdeq_top`` are listed in the following table. Budgets count
 from the mean clock arrival at the port registers.
 
-=================  ===  =====  ==========  =============================  ==========
-Port               Dir  Width  Clock       Budget                         Edge
-=================  ===  =====  ==========  =============================  ==========
-``clk``            in   1                                                 south
-``rst_n``          in   1      async       0.444 ns                       south
-``in_valid``       in   1      ``clk``     input 0.355 ns                 west
-``in_data``        in   192    ``clk``     input 0.355 ns                 west
-``in_ready``       out  1      ``clk``     output 0.355 ns                west
-``out_valid``      out  1      ``clk``     output 0.400 ns                east
-``out_data``       out  128    ``clk``     output 0.400 ns                east
-``out_ready``      in   1      ``clk``     input 0.400 ns                 east
-``cfg_clk``        in   1                                                 south
-``cfg_rst_n``      in   1      async       0.444 ns                       south
-``cfg_valid``      in   1      ``cfg_clk`` input 1.0 ns                   south
-``cfg_data``       in   32     ``cfg_clk`` input 1.0 ns                   south
-``cfg_ready``      out  1      ``cfg_clk`` output 1.0 ns                  south
-``scan_en``        in   1                  3.0 ns in ``shift``            north
-``scan_in``        in   12                 3.0 ns in ``shift``            north
-``scan_out``       out  12                 3.0 ns in ``shift``            north
-=================  ===  =====  ==========  =============================  ==========
+=================  ===  =====  ===========  =============================  ==========
+Port               Dir  Width  Clock        Budget                         Edge
+=================  ===  =====  ===========  =============================  ==========
+``clk``            in   1                                                  south
+``rst_n``          in   1      async        0.444 ns                       south
+``in_valid``       in   1      ``clk``      input 0.355 ns                 west
+``in_data``        in   192    ``clk``      input 0.355 ns                 west
+``in_ready``       out  1      ``clk``      output 0.355 ns                west
+``out_valid``      out  1      ``clk``      output 0.400 ns                east
+``out_data``       out  128    ``clk``      output 0.400 ns                east
+``out_ready``      in   1      ``clk``      input 0.400 ns                 east
+``cfg_clk``        in   1                                                  south
+``cfg_rst_n``      in   1      async        0.444 ns                       south
+``cfg_valid``      in   1      ``cfg_clk``  input 1.0 ns                   south
+``cfg_data``       in   32     ``cfg_clk``  input 1.0 ns                   south
+``cfg_ready``      out  1      ``cfg_clk``  output 1.0 ns                  south
+``scan_en``        in   1                   3.0 ns in ``shift``            north
+``scan_in``        in   12                  3.0 ns in ``shift``            north
+``scan_out``       out  12                  3.0 ns in ``shift``            north
+=================  ===  =====  ===========  =============================  ==========
 
 External drivers are BUFx2_ASAP7_75t_R, and loads are 5 fF, or 10 fF on the
 symbol port. In ``func`` the scan and reset ports are budgeted at 0.444 ns.
@@ -153,15 +153,17 @@ of the boundary at which it applied.
 ========
 
 Each reset input is synchronized in its own domain and takes effect at the
-second rising edge of its clock after it falls. From then on, and until the
-second rising edge after it rises, the table below holds.
+second rising edge of its clock after it falls. ``rst_n`` must stay low for
+at least 6 ``cfg_clk`` cycles (12 ns) and ``cfg_rst_n`` for at least 2
+``cfg_clk`` cycles. From the time a reset takes effect until the second
+rising edge after it rises, the following table holds.
 
 ==================  ===================================  =====================================
 Port                Core reset (``rst_n`` low)           Configuration reset (``cfg_rst_n`` low)
 ==================  ===================================  =====================================
 ``in_ready``        low                                  unaffected
 ``out_valid``       low                                  unaffected
-``cfg_ready``       low within 4 ``cfg_clk`` cycles      low
+``cfg_ready``       low within 5 ``cfg_clk`` cycles      low
 ==================  ===================================  =====================================
 
 After a core reset the block starts again as after power-up: segment 0
@@ -172,6 +174,14 @@ reset releases, and a packet may begin in the first cycle in which it is
 high. A packet that the core had not taken whole when either reset took
 effect is dropped whole, and words accepted before ``cfg_ready`` fell during
 a core reset are discarded.
+
+The minimum width of ``rst_n`` makes ``cfg_ready`` fall before ``rst_n``
+rises, so every word accepted after a core reset is kept and applied. The
+core raises its clear request at most 4 ``clk`` cycles after the reset takes
+effect, and the request reaches ``cfg_ready`` within 3 ``cfg_clk`` edges,
+which is 11.3 ns after the fall of ``rst_n`` at most. After a shorter pulse
+a packet that starts as ``rst_n`` rises can be accepted and then cleared
+without any indication.
 
 4 Ordering where requests meet
 ==============================
@@ -208,31 +218,31 @@ close to its pin. The budgets count from the mean clock arrival at the tile's
 port registers and are derived from the top's plan (section 7 of the
 specification).
 
-==================  ===  ======  =============================================  ===========
-Port                Dir  Width   Function                                       Budget
-==================  ===  ======  =============================================  ===========
-``clk``             in   1       core clock
-``rst``             in   1       synchronous reset, active high                 input 0.30
-``run``             in   1       global enable                                  input 0.35
-``smp_data``        in   24      window sample, fields as on ``in_data``        input 0.30
-``smp_valid``       in   1       sample in the new region of a valid segment    input 0.30
-``smp_first``       in   1       first sample of a period (j = 0)               input 0.30
-``cd_coef``         in   8(T+1)  CD coefficients, m at ``[16m +: 16]``          input 0.30
-``cd_mask``         in   (T-1)/2 CD pair mask                                   input 0.30
-``cd_apply``        in   1       load ``cd_coef`` and ``cd_mask`` with          input 0.30
-                                 ``smp_first``
-``ctl_mode``        in   1       0 CMA, 1 decision-directed                     input 0.30
-``ctl_radius``      in   16      CMA radius R                                   input 0.30
-``tap_data``        in   400     broadcast taps, tap i at ``[20i +: 20]``       input 0.60
-``grad_data``       out  200     gradient terms, term 5p + k at ``[20(5p+k) +: 20]``  output 0.35
-``grad_row``        out  1       0 row X, 1 row Y                               output 0.35
-``grad_valid``      out  1       gradient of a valid output                     output 0.35
-``sym_data``        out  16      soft output, 7:0 I, 15:8 Q                     output 0.30
-``sym_valid``       out  1       valid output                                   output 0.30
-``scan_en``         in   1       scan shift enable
-``scan_in``         in   4       scan chain inputs
-``scan_out``        out  4       scan chain outputs
-==================  ===  ======  =============================================  ===========
+==================  ===  =======  =============================================  ===========
+Port                Dir  Width    Function                                       Budget
+==================  ===  =======  =============================================  ===========
+``clk``             in   1        core clock
+``rst``             in   1        synchronous reset, active high                 input 0.30
+``run``             in   1        global enable                                  input 0.35
+``smp_data``        in   24       window sample, fields as on ``in_data``        input 0.30
+``smp_valid``       in   1        sample in the new region of a valid segment    input 0.30
+``smp_first``       in   1        first sample of a period (j = 0)               input 0.30
+``cd_coef``         in   8(T+1)   CD coefficients, m at ``[16m +: 16]``          input 0.30
+``cd_mask``         in   (T-1)/2  CD pair mask                                   input 0.30
+``cd_apply``        in   1        load ``cd_coef`` and ``cd_mask`` with          input 0.30
+                                  ``smp_first``
+``ctl_mode``        in   1        0 CMA, 1 decision-directed                     input 0.30
+``ctl_radius``      in   16       CMA radius R                                   input 0.30
+``tap_data``        in   400      broadcast taps, tap i at ``[20i +: 20]``       input 0.60
+``grad_data``       out  200      gradient term 5p + k at ``[20(5p+k) +: 20]``   output 0.35
+``grad_row``        out  1        0 row X, 1 row Y                               output 0.35
+``grad_valid``      out  1        gradient of a valid output                     output 0.35
+``sym_data``        out  16       soft output, 7:0 I, 15:8 Q                     output 0.30
+``sym_valid``       out  1        valid output                                   output 0.30
+``scan_en``         in   1        scan shift enable
+``scan_in``         in   4        scan chain inputs
+``scan_out``        out  4        scan chain outputs
+==================  ===  =======  =============================================  ===========
 
 The tile loads ``cd_coef`` and ``cd_mask`` in the step in which ``smp_first``
 and ``cd_apply`` are both high at its pins, and it loads ``ctl_mode`` and

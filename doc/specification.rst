@@ -103,7 +103,7 @@ CD coefficient c       8 + 8    7           ``c = 128`` cannot be written
 CD output v            8 + 8    2           four times the input scale
 Butterfly tap h        10 + 10  8           1.0 is 256
 Soft symbol y          8 + 8    2           same scale as v
-Decision d             4 levels             -48, -16, 16, 48
+Decision d             2 + 2    0           four levels, -48, -16, 16, 48
 Error e                8 + 8    2           per component
 Gradient term g        10 + 10              per tap and tile
 Gradient sum S         13 + 13              sum of eight tiles
@@ -277,12 +277,12 @@ every bit. Every figure that rests on the typical view is an estimate.
 
 The clocks are listed in the following table.
 
-==========  =========  ===================================================
-Clock       Period     Domain
-==========  =========  ===================================================
-``clk``     0.888 ns   datapath, SRAMs, adapter, configuration registers
-``cfg_clk`` 2.0 ns     configuration receiver and FIFO write side
-==========  =========  ===================================================
+===========  =========  ===================================================
+Clock        Period     Domain
+===========  =========  ===================================================
+``clk``      0.888 ns   datapath, SRAMs, adapter, configuration registers
+``cfg_clk``  2.0 ns     configuration receiver and FIFO write side
+===========  =========  ===================================================
 
 The clocks are asynchronous to each other. The only crossings are the
 configuration FIFO, whose Gray-coded pointers pass through ``cdeq_sync``,
@@ -302,8 +302,13 @@ their defaults and drops any packet that the core has not taken whole. A
 configuration reset alone leaves the configuration registers as they are
 and drops any packet that the core has not taken whole. The configuration
 FIFO is cleared on both sides by a handshake between the domains, and
-neither pointer is reset by one side alone. ``cfg_ready`` is low while
-either side is in reset and until the handshake has finished.
+neither pointer is reset by one side alone. ``cfg_ready`` is low while the
+configuration side is in reset, falls within 5 ``cfg_clk`` cycles of a core
+reset taking effect, and stays low until the handshake has finished.
+``rst_n`` must stay low for at least 6 ``cfg_clk`` cycles (12 ns), so that
+``cfg_ready`` has fallen before the core reset ends and no word accepted
+after it is cleared. The derivation is given in *Fortepiano-CDEQ
+interface*, section 3.
 
 5.3 Modes
 ---------

@@ -2,9 +2,9 @@
 .. tile_signoff.rst : the tile's back end and its sign-off runs
 .. ==========================================================================
 
-=====================================
+======================================
 Run record: tile back end and sign-off
-=====================================
+======================================
 
 The tile was taken from its placement through scan stitching, the clock
 tree, global and detailed routing, extraction and GDS, and the sign-off

@@ -2,9 +2,9 @@
 .. top_signoff.rst : the top's first whole sign-off run
 .. ==========================================================================
 
-====================================
+=====================================
 Run record: top, first whole sign-off
-====================================
+=====================================
 
 The sign-off command was run whole on the first routed top (the second
 detailed-routing call of ``top_route.rst``, streamed to GDS with the tile's
@@ -13,8 +13,9 @@ ran on 7 cores in 60 min 45 s while the layout work went on beside it.
 Its verdict is SIGNOFF FAIL, with 21 checks passed::
 
     SIGNOFF FAIL cdeq_top (not signed off): 21 passed; failed: structure,
-    crossings, routing, ir, drc, lvs, slack, electrical, record The results by check are given in the
-following table.
+    crossings, routing, ir, drc, lvs, slack, electrical, record
+
+The results by check are given in the following table.
 
 ============  ======  ===========================================================================
 Check         Result  Figure or cause
