@@ -205,6 +205,13 @@ check-floorplan-top: $(TOP)/place.odb
 check-faults:
 	OPENROAD=$(OPENROAD) BUILD=$(BUILD) tests/run_check_faults.sh
 
+# The bench's short_reset run with a core reset below the minimum width
+# must fail, and at the minimum width pass.
+.PHONY: bench-fault
+bench-fault:
+	SIMULATE='$(call simulate,cdeq_tb,tests/models/ICGx1_ASAP7_75t_R.v $(SRAM_MODEL) $(DESIGN_RTL) tb/cdeq_tb.sv)' \
+		WORK=$(BUILD)/bench_fault tests/run_bench_fault.sh
+
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
@@ -246,6 +253,7 @@ ci-checks:
 	$(MAKE) check-floorplan-tile
 	$(MAKE) check-faults
 	$(MAKE) tile-equiv-fault
+	$(MAKE) bench-fault
 
 ci-model:
 	python3 model/check_model.py

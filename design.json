@@ -64,7 +64,8 @@
       "+test=saturation",
       "+test=restart",
       "+test=defaults",
-      "+test=reset_x"
+      "+test=short_reset",
+      "+test=reacquire"
     ]
   },
   "spec": "doc/specification.rst",

@@ -62,4 +62,15 @@ DR-11  The top's adapter alone is about 12,000     medium    The top's size is c
 DR-12  SRAM clocks taken 50 ps early spend half    medium    SRAM clock pins are balanced with     ``skew.tcl`` across both levels with
        the skew budget at SS and miss hold at FF.            the other sinks; SRAM input hold at   SRAM clock pins; FF hold in sign-off
                                                              FF is met with delay cells.           timing.
+DR-13  ``rst_n`` low for four ``clk`` cycles.      medium    ``rst_n`` must stay low for 6         ``short_reset`` at exactly 12 ns, a
+       ``cfg_ready`` stays high until the core's             ``cfg_clk`` cycles (12 ns), which     packet from the first ``cfg_clk``
+       clear request has crossed, so a packet                covers the request and the fall of    edge after the rise, bit-exact; the
+       sent at the first edge after the rise is              ``cfg_ready`` (specification 5.2).    same run at 3.6 ns must fail.
+       accepted and then cleared.
+DR-14  Core reset alone with the stream running.   medium    Only a restart, or a reset with the   ``reacquire``: core reset with
+       The plan does not say when configured                 default taps, loads the taps, clears  ``in_valid`` high, then packets of
+       taps load, so a host cannot tell which                the segment count and selects CMA;    ``CMA_RADIUS`` alone and ``INIT_TAP``
+       packet reacquires the link, and zero                  other packets leave all three; the    alone that change nothing, then a
+       default taps would never acquire.                     default centre taps are 1.0           restart that loads them.
+                                                             (specification 3.7).
 =====  ==========================================  ========  ====================================  ======================================

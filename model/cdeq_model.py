@@ -241,6 +241,7 @@ class SegmentResult:
     def __init__(self, segment, settings):
         self.segment = segment
         self.mode = "DD" if settings.decision_directed else "CMA"
+        self.index = settings.index
         self.symbols = [None] * SYMBOLS
         self.power = 0.0
 

@@ -110,6 +110,38 @@ expect("output beat fields", [(beat >> (8 * f)) & 0xFF for f in range(4)],
        [v & 0xFF for v in blocks[0].symbols[0]])
 expect("input beat fields", cdeq.unpack_input(cdeq.pack_input(samples[:8])), samples[:8])
 
+# radius and initial taps written without a restart leave taps, index and
+# mode alone, and a restart in DD mode reloads the taps and returns to CMA
+samples = [tuple(generator.randint(-32, 31) for _ in range(4)) for _ in range(11 * cdeq.SEGMENT)]
+packets = {1: [0x80000032, 3], 2: [0x80000031, 3100], 4: [0x80000112, 0x000C8, 0xFF009],
+           6: [0x80000030, 0x116]}
+
+
+def run_without(segment):
+    words = {key: value for key, value in packets.items() if key != segment}
+    return cdeq.Model(taps).run(samples, words)
+
+
+def first_difference(blocks, others):
+    return next((k for k, (one, other) in enumerate(zip(blocks, others)) if one.symbols != other.symbols), None)
+
+
+def first_symbols(block):
+    # symbols whose taps hold no update by a gradient of their own segment
+    count = cdeq.LOOP_LATENCY // 2
+    return [block.symbols[64 * tile + m] for tile in range(cdeq.TILES) for m in range(count)]
+
+
+full = cdeq.Model(taps).run(samples, packets)
+expect("modes over the stream", [block.mode for block in full], ["CMA"] * 3 + ["DD"] * 3 + ["CMA"] * 3 + ["DD"])
+expect("indices over the stream", [block.index for block in full], [0, 1, 2, 3, 4, 5, 0, 1, 2, 3])
+plain = run_without(2)
+expect("radius packet: first segment changed", first_difference(plain, full), 2)
+expect("radius packet: taps kept", first_symbols(plain[2]) == first_symbols(full[2]), True)
+expect("radius packet: index and mode", [(b.index, b.mode) for b in plain], [(b.index, b.mode) for b in full])
+plain = run_without(4)
+expect("initial taps: first segment changed", first_difference(plain, full), 6)
+
 passed = sum(1 for _, ok in results if ok)
 failed = len(results) - passed
 print("%d passed, %d failed" % (passed, failed))

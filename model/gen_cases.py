@@ -294,6 +294,34 @@ def case_restart(taps):
     return channel_stream(channel, 8, taps), {0: words, 1: row_x, 3: row_y, 4: resume}
 
 
+def case_short_reset(taps):
+    # The coefficient packet goes first, so that losing its first words to
+    # the FIFO clear changes every symbol.
+    channel = link(8, 6.0, 0.25, -0.8, 0.03, 0.5)
+    words = packets(cdeq.CD_COEF, coef_words(cd_coefficients(6.0, 0.25, taps)))
+    words += packets(cdeq.ADAPT_CTRL, [adapt_ctrl(1, 1), 3379, 3])
+    return channel_stream(channel, 4, taps), {0: words}
+
+
+def case_reacquire(taps):
+    # Segment 0 runs on the reset values, since the stream is not parked
+    # around the reset. Radius and initial taps are written without a
+    # restart, and the restart comes after the switch to DD.
+    channel = link(9, 0.0, -0.2, 0.7, -0.03, 0.5)
+    fresh = identity_taps(216)
+    fresh[1] = (-14, 6)
+    fresh[3] = (10, -8)
+    fresh[11] = (7, 12)
+    fresh[16] = (-9, -5)
+    words = {
+        1: packets(cdeq.DD_SEGMENTS, [3]),
+        2: packets(cdeq.CMA_RADIUS, [3100]),
+        4: packets(cdeq.INIT_TAP, tap_words(fresh)),
+        6: packets(cdeq.ADAPT_CTRL, [adapt_ctrl(6, 1, restart=True)]),
+    }
+    return channel_stream(channel, 11, taps), words
+
+
 CASES = (
     ("workload", case_workload),
     ("core_reset", case_core_reset),
@@ -302,6 +330,8 @@ CASES = (
     ("saturation", case_saturation),
     ("restart", case_restart),
     ("defaults", case_defaults),
+    ("short_reset", case_short_reset),
+    ("reacquire", case_reacquire),
 )
 
 
@@ -347,7 +377,8 @@ def main():
         print("%s: %d segments, saturations %s" % (name, len(samples) // cdeq.SEGMENT,
                                                   " ".join("%s=%d" % item for item in sorted(hits.items())) or "none"))
         for result in results:
-            print("  segment %2d  %-3s  power %8.3f" % (result.segment, result.mode, result.power))
+            print("  segment %2d  %-3s  index %2d  power %8.3f" % (result.segment, result.mode, result.index,
+                                                                  result.power))
         if not args.check:
             os.makedirs(folder, exist_ok=True)
         for file_name, text in files.items():

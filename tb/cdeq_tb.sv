@@ -26,6 +26,7 @@ module cdeq_tb;
   localparam int SINK_STALLS = 1;
 
   localparam logic [31:0] CUT_HEADER = 32'h8000_0700;
+  localparam real         CFG_START_NS = 0.377;
 
   // ==========================================================================
   // Design
@@ -76,9 +77,10 @@ module cdeq_tb;
   int    seed;
   real   period_ns;
   real   cfg_period_ns;
+  real   reset_ns;
   bit    setup_done;
 
-  // two cases side by side, the second one only for the core reset run
+  // two cases side by side, the second one only for the core reset runs
   logic [191:0] in_mem       [IN_DEPTH];
   logic [127:0] out_mem      [OUT_DEPTH];
   int           cfg_seg_mem  [CFG_DEPTH];
@@ -122,6 +124,11 @@ module cdeq_tb;
   bit          core_ended;
   bit          out_switch_pending;
   int          out_switch_slot;
+  bit          in_switch_pending;
+  int          in_switch_slot;
+  int          in_switch_limit;
+  bit          valid_watch;
+  real         core_rise_time;
 
   int          in_slot;
   int          beat_next;
@@ -175,6 +182,11 @@ module cdeq_tb;
   int          cfg_rise_edges;
   int          cfg_first_high_iter;
   int          cfg_first_take_iter;
+  bit          ready_watch;
+  bit          ready_watch_low;
+  bit          ready_watch_high;
+  bit          ready_watch_early;
+  int          ready_watch_left;
 
   // ==========================================================================
   // Utilities
@@ -409,7 +421,7 @@ module cdeq_tb;
   initial begin
     cfg_clk = 1'b0;
     cfg_period_ns = 2.0;
-    #(0.377);
+    #(CFG_START_NS);
     forever begin
       #(cfg_period_ns / 2.0);
       cfg_clk = ~cfg_clk;
@@ -457,6 +469,11 @@ module cdeq_tb;
     core_ended = 1'b0;
     out_switch_pending = 1'b0;
     out_switch_slot = 0;
+    in_switch_pending = 1'b0;
+    in_switch_slot = 0;
+    in_switch_limit = 0;
+    valid_watch = 1'b0;
+    core_rise_time = 0.0;
 
     in_slot = 0;
     beat_next = 0;
@@ -512,6 +529,11 @@ module cdeq_tb;
     cfg_rise_edges = 0;
     cfg_first_high_iter = -1;
     cfg_first_take_iter = -1;
+    ready_watch = 1'b0;
+    ready_watch_low = 1'b0;
+    ready_watch_high = 1'b0;
+    ready_watch_early = 1'b0;
+    ready_watch_left = 0;
   end
 
   // ==========================================================================
@@ -529,6 +551,24 @@ module cdeq_tb;
     return out_index < out_expect && (out_index <= out_expect - BEATS || out_idle > 2 * (BEATS + overlap));
   endfunction
 
+  task automatic note_core_fall();
+    core_fall_iter = core_iter;
+    core_rise_iter = -1;
+    core_window_from = core_iter + 2;
+    core_zone = 1'b1;
+    core_ended = 1'b0;
+  endtask
+
+  task automatic note_core_rise();
+    core_rise_iter = core_iter;
+    core_rise_time = $realtime;
+    ready_watch = 1'b1;
+    ready_watch_low = 1'b0;
+    ready_watch_high = 1'b0;
+    ready_watch_early = 1'b0;
+    ready_watch_left = 16;
+  endtask
+
   task automatic core_drive();
     bit offer;
 
@@ -536,13 +576,9 @@ module cdeq_tb;
     if (rst_n !== core_rst_target) begin
       rst_n = core_rst_target;
       if (core_rst_target == 1'b0) begin
-        core_fall_iter = core_iter;
-        core_rise_iter = -1;
-        core_window_from = core_iter + 2;
-        core_zone = 1'b1;
-        core_ended = 1'b0;
+        note_core_fall();
       end else begin
-        core_rise_iter = core_iter;
+        note_core_rise();
       end
     end
     if (!rst_n && core_iter == core_fall_iter + 2) begin
@@ -553,6 +589,12 @@ module cdeq_tb;
         out_slot = out_switch_slot;
         out_index = 0;
         stall_prev = 1'b0;
+      end
+      if (in_switch_pending) begin
+        in_switch_pending = 1'b0;
+        in_slot = in_switch_slot;
+        beat_next = 0;
+        park_limit = in_switch_limit;
       end
     end
     if (core_rise_iter >= 0 && core_iter == core_rise_iter + 2) begin
@@ -700,6 +742,18 @@ module cdeq_tb;
       held_cycles++;
     end
     stall_data = data_now;
+
+    // source held on through a core reset
+    if (valid_watch) begin
+      if (in_valid !== 1'b1) begin
+        fail("in_valid fell during the core reset");
+        valid_watch = 1'b0;
+      end else if (in_fire && core_ended) begin
+        valid_watch = 1'b0;
+        $display("in_valid high through the core reset, first beat of the new stream taken at %0.3f ns",
+                 core_edge_time + period_ns);
+      end
+    end
 
     // overlap steps
     if (ready_low_counting && ready_now !== 1'b1) begin
@@ -857,6 +911,42 @@ module cdeq_tb;
       end
     end else begin
       cfg_core_counting = 1'b0;
+    end
+
+    // cfg_ready low from the rise of rst_n until the FIFO clear is over,
+    // then high for the next 16 cycles
+    if (ready_watch && cfg_edge_time + cfg_period_ns > core_rise_time) begin
+      assert (ready_now !== 1'b1 || ready_watch_low)
+      else begin
+        if (!ready_watch_early) begin
+          ready_watch_early = 1'b1;
+          fail($sformatf("cfg_ready is high at the cfg_clk edge at %0.3f ns, after rst_n rose at %0.3f ns and before the FIFO clear",
+                         cfg_edge_time + cfg_period_ns, core_rise_time));
+        end
+        if (fire) begin
+          fail($sformatf("a configuration word was taken at the cfg_clk edge at %0.3f ns, before the FIFO clear",
+                         cfg_edge_time + cfg_period_ns));
+        end
+      end
+      assert (ready_now !== 1'b0 || !ready_watch_high)
+      else begin
+        fail($sformatf("cfg_ready fell again at the cfg_clk edge at %0.3f ns, after the FIFO clear that followed the rise of rst_n",
+                       cfg_edge_time + cfg_period_ns));
+        ready_watch = 1'b0;
+      end
+      if (ready_now === 1'b0) begin
+        ready_watch_low = 1'b1;
+      end else if (ready_now === 1'b1 && ready_watch_low && !ready_watch_high) begin
+        ready_watch_high = 1'b1;
+        $display("FIFO clear after the rise of rst_n at %0.3f ns is over, cfg_ready high from the edge at %0.3f ns",
+                 core_rise_time, cfg_edge_time + cfg_period_ns);
+      end
+      if (ready_watch_high) begin
+        ready_watch_left--;
+        if (ready_watch_left <= 0) begin
+          ready_watch = 1'b0;
+        end
+      end
     end
 
     // rise after the later reset end
@@ -1046,6 +1136,39 @@ module cdeq_tb;
     wait_core(2 * (BEATS + overlap));
   endtask
 
+  function automatic real edge_distance(real at, real first_edge, real period);
+    real phase;
+    phase = at - first_edge;
+    phase = phase - period * $floor(phase / period);
+    return phase < period - phase ? phase : period - phase;
+  endfunction
+
+  // Either end of the pulse must keep clear of every rising edge, so that
+  // the synchronizers see it at a known edge in every simulator.
+  function automatic bit near_edge(real at);
+    return edge_distance(at, period_ns / 2.0, period_ns) < 0.05 ||
+           edge_distance(at, CFG_START_NS + cfg_period_ns / 2.0, cfg_period_ns) < 0.05;
+  endfunction
+
+  // Core reset alone, timed in ns from a point between the clock edges.
+  task automatic pulse_core_reset(real width);
+    real start;
+    start = $realtime + 0.31;
+    while (near_edge(start) || near_edge(start + width)) begin
+      start = start + 0.037;
+    end
+    #(start - $realtime);
+    core_rst_target = 1'b0;
+    rst_n = 1'b0;
+    note_core_fall();
+    $display("core reset from %0.3f ns for %0.3f ns, at input beat %0d, output beat %0d",
+             $realtime, width, beat_next, out_index);
+    #(width);
+    core_rst_target = 1'b1;
+    rst_n = 1'b1;
+    note_core_rise();
+  endtask
+
   task automatic start_resets();
     wait_cfg(10);
     cfg_rst_target = 1'b1;
@@ -1144,12 +1267,9 @@ module cdeq_tb;
     end
   endtask
 
-  // Core reset in the middle of the workload stream and of a packet, then
-  // a new case from its first segment.
-  task automatic core_reset_test();
+  // Workload stream up to a beat in the middle of its fourth segment.
+  task automatic run_into_workload();
     int stop_beat;
-    int base;
-
     stop_beat = 3 * BEATS + 40;
     if (stop_beat >= in_count[0]) begin
       stop_beat = in_count[0] / 2;
@@ -1161,6 +1281,14 @@ module cdeq_tb;
     @(posedge clk);
     park_limit = in_count[0];
     wait_beat(stop_beat);
+  endtask
+
+  // Core reset in the middle of the workload stream and of a packet, then
+  // a new case from its first segment.
+  task automatic core_reset_test();
+    int base;
+
+    run_into_workload();
 
     // cut packet, then reset
     @(posedge cfg_clk);
@@ -1212,6 +1340,54 @@ module cdeq_tb;
     stream_case(0, segments_in(0), 1'b0, segment);
   endtask
 
+  // Short core reset in mid-traffic. The packet is on the port from the
+  // first cfg_clk edge after rst_n rises, and the stream stays parked until
+  // the core has taken it.
+  task automatic short_reset_test();
+    run_into_workload();
+    out_switch_slot = 1;
+    out_switch_pending = 1'b1;
+    in_switch_slot = 1;
+    in_switch_limit = 0;
+    in_switch_pending = 1'b1;
+    pulse_core_reset(reset_ns);
+
+    @(posedge cfg_clk);
+    cfg_queue.delete();
+    push_cfg(1, 0);
+    cfg_first_high_iter = -1;
+    cfg_first_take_iter = -1;
+    wait_cfg_sent();
+    check_first_cycle("core");
+    wait_core(100);
+    stream_case(1, segments_in(1), 1'b1, -1);
+  endtask
+
+  // Core reset with the source offering beats throughout, so that segment 0
+  // of the new stream is taken as soon as the core is ready and adapts from
+  // the reset values. Later packets land on parked boundaries.
+  task automatic reacquire_test();
+    run_into_workload();
+    out_switch_slot = 1;
+    out_switch_pending = 1'b1;
+    in_switch_slot = 1;
+    in_switch_limit = BEATS;
+    in_switch_pending = 1'b1;
+    valid_watch = 1'b1;
+    pulse_core_reset(reset_ns);
+    stream_case(1, segments_in(1), 1'b1, -1);
+    if (valid_watch) begin
+      fail("no beat of the new stream was taken after the core reset");
+    end
+    for (int s = 0; s < out_count[1] / BEATS; s++) begin
+      if (has_cfg(1, s)) begin
+        $display("segment %2d  %s  after a packet", s, mode_dd[1][s] == 1 ? "DD " : "CMA");
+      end else begin
+        $display("segment %2d  %s", s, mode_dd[1][s] == 1 ? "DD " : "CMA");
+      end
+    end
+  endtask
+
   initial begin : sequencer
     setup_done = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1222,6 +1398,13 @@ module cdeq_tb;
     end
     if (!$value$plusargs("cases=%s", cases_dir)) begin
       cases_dir = "tests/cases";
+    end
+    if (!$value$plusargs("reset_ns=%f", reset_ns)) begin
+      reset_ns = 12.0;
+    end
+    if (reset_ns <= 0.0) begin
+      fail($sformatf("reset_ns is %0.3f, not a width", reset_ns));
+      finish_run();
     end
     rng[0] = 32'h9E37_79B9 ^ 32'(seed * 7919);
     rng[1] = 32'h85EB_CA6B ^ 32'(seed * 104729);
@@ -1236,9 +1419,9 @@ module cdeq_tb;
              cfg_period_ns);
 
     case (test_name)
-      "core_reset": begin
+      "core_reset", "short_reset", "reacquire": begin
         load_case(0, "workload", 0, 0);
-        load_case(1, "core_reset", IN_DEPTH / 2, OUT_DEPTH / 2);
+        load_case(1, test_name, IN_DEPTH / 2, OUT_DEPTH / 2);
       end
       "gaps", "backpressure", "reset_x": begin
         load_case(0, "workload", 0, 0);
@@ -1271,6 +1454,12 @@ module cdeq_tb;
       end
       "core_reset": begin
         core_reset_test();
+      end
+      "short_reset": begin
+        short_reset_test();
+      end
+      "reacquire": begin
+        reacquire_test();
       end
       "cfg_reset": begin
         cfg_reset_test();
