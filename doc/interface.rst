@@ -149,6 +149,10 @@ While a restart is waiting for the first gradient of its segment, the core
 takes no packet, so the initial taps that a restart loads are always those
 of the boundary at which it applied.
 
+A new ``DD_SEGMENTS`` value is compared with the running segment index from
+the boundary at which it applies, so it can move the switch to
+decision-directed mode without a restart.
+
 3 Resets
 ========
 

@@ -343,7 +343,9 @@ The core side runs the states of the following table.
 State      core_clear    Reader                                           Next state
 =========  ============  ===============================================  ==========================================
 RUN        0             runs, unless ``rx_clear`` is seen or the core    CLEAR when ``rx_clear`` is seen, or when
-                         is in reset                                      the core reset has lasted 3 cycles
+                         is in reset                                      the core is in reset and ``core_clear``
+                                                                          has been low for 3 cycles, or when the
+                                                                          core reset has lasted 3 cycles
 CLEAR      1             stopped, the packet in progress dropped, the     RUN once cleared, with ``rx_clear`` seen
                          read pointer cleared while ``rx_clear`` is seen  low and the core out of reset
 =========  ============  ===============================================  ==========================================
