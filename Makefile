@@ -205,6 +205,14 @@ check-floorplan-top: $(TOP)/place.odb
 check-faults:
 	OPENROAD=$(OPENROAD) BUILD=$(BUILD) tests/run_check_faults.sh
 
+# The tile's own bench, which drives its ports directly
+.PHONY: tile-bench
+tile-bench:
+	@mkdir -p $(BUILD)/tile_bench
+	$(call simulate,cdeq_tile_tb,tests/models/ICGx1_ASAP7_75t_R.v $(TILE_RTL) tb/cdeq_tile_tb.sv) \
+		+case=tile +period_ns=0.888 > $(BUILD)/tile_bench/run.log 2>&1 || { tail -20 $(BUILD)/tile_bench/run.log; exit 1; }
+	@grep -E 'PASS|FAIL' $(BUILD)/tile_bench/run.log | tail -1
+
 # The bench's short_reset run with a core reset below the minimum width
 # must fail, and at the minimum width pass.
 .PHONY: bench-fault
@@ -254,6 +262,7 @@ ci-checks:
 	$(MAKE) check-faults
 	$(MAKE) tile-equiv-fault
 	$(MAKE) bench-fault
+	$(MAKE) tile-bench
 
 ci-model:
 	python3 model/check_model.py

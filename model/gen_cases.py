@@ -336,6 +336,196 @@ CASES = (
 
 
 # ---------------------------------------------------------------------------
+# Tile case
+# ---------------------------------------------------------------------------
+
+# Steps from a sample to its soft output and gradient, with room to spare.
+# The testbench measures the real latency on the first valid output.
+TILE_REACH = 24
+
+TILE_TAPS = [(0, 0), (-18, 5), (236, -9), (11, 7), (0, 0), (0, 0), (6, -4), (-14, 10), (3, 0), (0, 0),
+             (0, 0), (9, -6), (-12, 4), (0, 0), (0, 0), (0, 0), (-7, 3), (228, 12), (15, -5), (0, 0)]
+
+
+def tile_stimulus(taps):
+    # Periods with loads, a pair masked and released, and a reset in
+    # mid-period with every input at odd values, including a first sample
+    # and cd_apply in the reset's last step. The period after it carries no
+    # cd_apply, so only the reset values may serve it.
+    pairs = (taps - 1) // 2
+    overlap = taps + 3
+    period = cdeq.REGION + overlap
+    generator = random.Random(12)
+    defaults = [(0, 0)] * pairs + [(127, 0)]
+    strong = cd_coefficients(9.0, 0.25, taps)
+    mild = cd_coefficients(6.0, 0.25, taps)
+    odd = [(generator.randint(-128, 127) | 1, generator.randint(-128, 127) | 1) for _ in range(pairs + 1)]
+    pins = dict(coefs=defaults, mask=0, mode=0, radius=3379)
+    steps = []
+
+    def step(rst=0, valid=0, first=0, apply=0):
+        sample = tuple(generator.randint(-32, 31) for _ in range(4))
+        steps.append(dict(pins, rst=rst, valid=valid, first=first, apply=apply, sample=sample))
+
+    def idle(count, **flags):
+        for _ in range(count):
+            step(**flags)
+
+    # Settings reach the pins two steps ahead of the first sample and stay
+    # for the whole period, as the top drives them.
+    def run_period(apply, length=period, **settings):
+        pins.update(settings)
+        for entry in steps[-2:]:
+            entry.update(settings)
+        for j in range(length):
+            step(valid=int(j >= overlap), first=int(j == 0), apply=apply)
+
+    idle(6, rst=1)
+    idle(30)
+    run_period(1, coefs=strong, mask=0, mode=0, radius=3379)
+    run_period(1, coefs=strong, mask=0x22, mode=0, radius=3300)
+    run_period(1, coefs=mild, mask=0x08, mode=1, radius=3300)
+    run_period(0, length=100, coefs=odd, mask=0x15, mode=0, radius=2000)
+
+    pins.update(coefs=odd, mask=0, mode=1, radius=0xFFFF)
+    idle(8, rst=1, valid=1, first=1, apply=1)
+    idle(3, apply=1)
+    idle(40)
+    run_period(0, mask=0x15, mode=0, radius=3379)
+    run_period(1, coefs=strong, mask=0, mode=1, radius=3379)
+    idle(40)
+    return steps
+
+
+def tile_expect(steps, taps, tap_set):
+    # Cycle by cycle, from the tile's rules: a reset loads the default
+    # coefficients, a load takes the pins one step after smp_first and
+    # cd_apply and serves from output 0 of that period, and the pre-adder
+    # of a masked pair holds its value. None marks what the inputs do not
+    # decide.
+    pairs = (taps - 1) // 2
+    overlap = taps + 3
+    count = len(steps)
+    defaults = ([(0, 0)] * pairs + [(127, 0)], 0)
+
+    # coefficient set after the edge that takes each step
+    loaded = []
+    current = None
+    for n, entry in enumerate(steps):
+        before = steps[n - 1] if n > 0 else None
+        if entry["rst"]:
+            current = defaults
+        elif before and before["first"] and before["apply"] and not before["rst"] and current is not None:
+            coefs = [(0, 0) if (entry["mask"] >> m) & 1 else entry["coefs"][m] for m in range(pairs)]
+            current = (coefs + [entry["coefs"][pairs]], entry["mask"])
+        loaded.append(current)
+
+    # dispersion outputs, both polarizations
+    samples = [entry["sample"] for entry in steps]
+    held = [None] * pairs
+    cd_out = [None] * count
+    for n in range(count):
+        for m in range(pairs):
+            if loaded[n] is None:
+                held[m] = None
+            elif not (loaded[n][1] >> m) & 1:
+                far = n - taps + 1 + m
+                held[m] = tuple(samples[n - m][c] + samples[far][c] for c in range(4)) if far >= 0 else None
+        if n + 1 >= count or loaded[n + 1] is None or n < pairs or None in held:
+            continue
+        coefs, mask = loaded[n + 1]
+        output = []
+        for p in range(2):
+            sum_i = 0
+            sum_q = 0
+            for m in range(pairs + 1):
+                if m < pairs and (mask >> m) & 1:
+                    continue
+                value = held[m] if m < pairs else samples[n - pairs]
+                coef_i, coef_q = coefs[m]
+                sum_i += coef_i * value[2 * p] - coef_q * value[2 * p + 1]
+                sum_q += coef_i * value[2 * p + 1] + coef_q * value[2 * p]
+            output.append((cdeq.sat(cdeq.rnd(sum_i, 5), 8), cdeq.sat(cdeq.rnd(sum_q, 5), 8)))
+        cd_out[n] = output
+
+    # window step and settings of each step inside a period
+    position = [None] * count
+    start = None
+    for n, entry in enumerate(steps):
+        if entry["rst"]:
+            start = None
+        elif entry["first"]:
+            start = n
+        if start is not None and n - start < cdeq.REGION + overlap:
+            position[n] = (n - start, steps[start])
+
+    def quiet(first, last):
+        return not any(entry["rst"] for entry in steps[max(first, 0):last + 1])
+
+    # One record a step: (valid, symbol, gradient row and terms), each None
+    # where it is not decided.
+    cd_x = [None if value is None else value[0] for value in cd_out]
+    cd_y = [None if value is None else value[1] for value in cd_out]
+    records = []
+    for n in range(count):
+        valid = None
+        symbol = None
+        gradient = None
+        settled = n + TILE_REACH < count and quiet(n, n + TILE_REACH)
+        if settled:
+            valid = steps[n]["valid"]
+        window = cd_out[n - cdeq.BF_TAPS + 1:n + 1] if n >= cdeq.BF_TAPS - 1 else [None]
+        if settled and position[n] and None not in window and quiet(n - position[n][0] - TILE_REACH, n):
+            j, first = position[n]
+            row = j % 2
+            symbol = cdeq.butterfly(tap_set[10 * row:10 * row + 10], cd_x, cd_y, n)
+            if valid:
+                if first["mode"]:
+                    error = cdeq.dd_error(symbol)
+                else:
+                    error = cdeq.cma_error(symbol, first["radius"])
+                gradient = (row, cdeq.gradient(error, cd_x, cd_y, n))
+        records.append((valid, symbol, gradient))
+    return records
+
+
+def tile_files(taps):
+    steps = tile_stimulus(taps)
+    records = tile_expect(steps, taps, TILE_TAPS)
+    pairs = (taps - 1) // 2
+
+    in_hex = [GENERATED]
+    for entry in steps:
+        word = entry["rst"] | entry["valid"] << 1 | entry["first"] << 2 | entry["apply"] << 3 | entry["mode"] << 4
+        word |= entry["radius"] << 8 | cdeq.pack_input([entry["sample"]]) << 24 | entry["mask"] << 48
+        for m, coef in enumerate(coef_words(entry["coefs"][:pairs + 1])):
+            word |= coef << (64 + 16 * m)
+        in_hex.append("%044x" % word)
+
+    out_hex = [GENERATED]
+    for valid, symbol, gradient in records:
+        word = 0
+        if valid is not None:
+            word |= 2 | valid | 1 << 21 | valid << 20
+        if symbol is not None:
+            word |= 4 | cdeq.pack_output([symbol]) << 4
+        if gradient is not None:
+            row, terms = gradient
+            word |= 1 << 22 | row << 23
+            for t, (term_i, term_q) in enumerate(terms):
+                word |= ((term_i & 0x3FF) | (term_q & 0x3FF) << 10) << (24 + 20 * t)
+        out_hex.append("%056x" % word)
+
+    tap_hex = [GENERATED, "%0100x" % sum(word << (20 * i) for i, word in enumerate(tap_words(TILE_TAPS)))]
+    meta = [GENERATED, "steps %d" % len(steps), "taps %d" % taps]
+    files = {"in.hex": in_hex, "out.hex": out_hex, "tap_data.hex": tap_hex, "meta.txt": meta}
+    checked = sum(1 for _, symbol, _ in records if symbol is not None)
+    valid = sum(1 for valid, _, _ in records if valid)
+    summary = "%d steps, %d valid outputs, %d soft outputs checked" % (len(steps), valid, checked)
+    return {name: "\n".join(lines) + "\n" for name, lines in files.items()}, summary
+
+
+# ---------------------------------------------------------------------------
 # Vector files
 # ---------------------------------------------------------------------------
 
@@ -369,16 +559,23 @@ def main():
     parser.add_argument("--check", action="store_true", help="compare with the files in the case folder")
     args = parser.parse_args()
 
-    stale = []
+    cases = []
     for name, build in CASES:
         samples, words = build(args.taps)
         files, results, hits = case_files(samples, words, args.taps)
-        folder = os.path.join(args.out, name)
         print("%s: %d segments, saturations %s" % (name, len(samples) // cdeq.SEGMENT,
                                                   " ".join("%s=%d" % item for item in sorted(hits.items())) or "none"))
         for result in results:
             print("  segment %2d  %-3s  index %2d  power %8.3f" % (result.segment, result.mode, result.index,
                                                                   result.power))
+        cases.append((name, files))
+    files, summary = tile_files(args.taps)
+    print("tile: %s" % summary)
+    cases.append(("tile", files))
+
+    stale = []
+    for name, files in cases:
+        folder = os.path.join(args.out, name)
         if not args.check:
             os.makedirs(folder, exist_ok=True)
         for file_name, text in files.items():

@@ -19,6 +19,15 @@ sdc  = ["constraints/cdeq_tile.func.sdc"]
 name = "shift"
 sdc  = ["constraints/cdeq_tile.shift.sdc"]
 
+# The top's bench cannot show every rule of the tile, because the top resets
+# the coefficient pins together with the tile, drives no period start during
+# a reset and drops invalid outputs. This bench drives the tile's own ports
+# and checks its outputs in invalid steps too.
+[[extra_bench]]
+top      = "cdeq_tile_tb"
+files    = ["rtl/cdeq_pkg.sv", "tb/cdeq_tile_tb.sv"]
+plusargs = ["+case=tile"]
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
