@@ -27,3 +27,15 @@ if {$::level eq "top"} {
 # and a second call with a time limit routes on to none.
 set ::route_options       {-spread_off_track}
 set ::route_again_options {-spread_off_track -droute_time_limit 1800}
+
+# Repair rounds on extracted routes: each round repairs setup, hold and the
+# limits on extracted wires, routes the changes and keeps the round only if
+# it gains. -all_gains also reroutes late nets that went round.
+proc repair_routes {setup_margin hold_margin slew_margin route_args} {
+    repair_routed_timing -rounds 6 -all_gains \
+        -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $::kit/rcx_patterns.rules] \
+        -design_args [list -case_ports -slew_margin $slew_margin] \
+        -route_args [concat $route_args $::route_options]
+    extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
+}
