@@ -39,3 +39,9 @@ proc repair_routes {setup_margin hold_margin slew_margin route_args} {
         -route_args [concat $route_args $::route_options]
     extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
 }
+
+# A bound on a net's wire length, which the routers route first and keep
+# to as far as they can.
+proc bound_net_length {net length} {
+    set_net_routing -max_length $length [get_nets [$net getName]]
+}
