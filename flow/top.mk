@@ -8,10 +8,11 @@ TOP_FLOORPLAN_STEPS := floorplan macros scan reserve pdn pins
 TOP_FLOORPLAN_FLOW  := $(TOP_FLOORPLAN_STEPS:%=flow/top/%.tcl) flow/tile/scan.tcl
 TOP_PICTURE_LEFS    := $(KIT)/lef/$(SRAM).lef $(TILE_VIEWS)/cdeq_tile.lef
 TOP_ROUTE_SPEF      := $(foreach corner,ss ff,$(TOP)/route_$(corner).spef)
+TOP_ECO_SPEF        := $(foreach corner,ss ff,$(TOP)/eco_$(corner).spef)
 TOP_VIEWS           := $(TOP)/views
 TOP_HANDOFF         := $(TOP_VIEWS)/cdeq_top.lef $(foreach corner,ss tt ff,$(TOP_VIEWS)/cdeq_top_$(corner).lib)
 
-.PHONY: top-floorplan top-place top-chains top-cts top-grt top-route top-final top-views
+.PHONY: top-floorplan top-place top-chains top-cts top-grt top-route top-close top-final top-views
 
 top: top-final top-views
 top-floorplan: $(TOP)/floorplan.odb
@@ -20,6 +21,7 @@ top-chains: $(TOP)/chains.odb
 top-cts: $(TOP)/cts.odb
 top-grt: $(TOP)/grt.odb
 top-route: $(TOP)/route.odb
+top-close: $(TOP)/close.odb
 top-final: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png
 top-views: $(TOP_HANDOFF)
 
@@ -63,9 +65,11 @@ $(eval $(call top_stage,cts,chains,cts))
 $(eval $(call top_stage,grt,cts,grt))
 $(eval $(call top_stage,route,grt,route,extract))
 $(eval $(call top_stage,eco,route,eco,extract,$(TOP_ROUTE_SPEF)))
-$(eval $(call top_stage,final,eco,final,extract))
+$(eval $(call top_stage,close,eco,close,extract,$(TOP_ECO_SPEF)))
+$(eval $(call top_stage,final,close,final,extract))
 
 $(TOP_ROUTE_SPEF): $(TOP)/route.odb
+$(TOP_ECO_SPEF): $(TOP)/eco.odb
 
 $(TOP)/final.png: $(TOP)/final.odb
 	$(call logged,top final picture,$(TOP)/final_picture.log,$(call picture,$(TOP)/final.def,$@,$(TOP_PICTURE_LEFS)))

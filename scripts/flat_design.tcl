@@ -21,10 +21,11 @@ if {$corner ni {SS FF}} {
 set build [expr {[info exists ::env(FLAT_BUILD)] ? $::env(FLAT_BUILD) : "build"}]
 set suffix [string tolower $corner]
 
+# Parasitics are those that the sign-off runs of both levels extracted.
 set tile_netlist [flat_file FLAT_TILE_NETLIST $build/cdeq_tile/final.v]
-set tile_spef    [flat_file FLAT_TILE_SPEF    $build/cdeq_tile/final_$suffix.spef]
+set tile_spef    [flat_file FLAT_TILE_SPEF    $build/signoff/cdeq_tile/parasitics/$corner.spef]
 set top_netlist  [flat_file FLAT_TOP_NETLIST  $build/cdeq_top/final.v]
-set top_spef     [flat_file FLAT_TOP_SPEF     $build/cdeq_top/final_$suffix.spef]
+set top_spef     [flat_file FLAT_TOP_SPEF     $build/signoff/cdeq_top/parasitics/$corner.spef]
 set sdc_file     [flat_file FLAT_SDC          constraints/cdeq_top.func.sdc]
 
 set kit $::env(FLOW_HOME)/platforms/asap7

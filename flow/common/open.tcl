@@ -79,6 +79,18 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 proc repair_design_ports {args} {
     repair_design {*}$args
 }
+
+# Repair rounds on the extracted routes, each routed before the next. A
+# layout tool without such a command leaves the layout of the last ECO.
+proc repair_routes {setup_margin hold_margin slew_margin route_args} {
+    puts "repair_routes: no repair on extracted routes in this layout tool"
+}
+
+# A bound on the wire length of one net. A layout tool that can route to
+# such a bound defines it in its hooks file.
+proc bound_net_length {net length} {
+}
+
 if {[info exists ::env(FLOW_HOOKS)]} {
     source $::env(FLOW_HOOKS)
 }

@@ -116,7 +116,7 @@ set spine_density  40
 # Clock tree
 # ---------------------------------------------------------------------------
 
-set hold_stages            {cts grt route eco final}
+set hold_stages            {cts grt route eco close final}
 set clock_wire_layer       M5
 set clock_layers           M4-M7
 set clock_root_buffer      BUFx12f_ASAP7_75t_R
@@ -132,6 +132,11 @@ set clock_padding_limit    12
 # clock pins may spread by 100 ps. The tree is held to less, to leave
 # room for what routing adds.
 set clock_level_spread     80
+
+# Bound on each clock net's wire: its span times the share, plus the
+# allowance in um for the ways into pins.
+set clock_detour_share     1.3
+set clock_detour_allowance 10
 
 # ---------------------------------------------------------------------------
 # Timing repair
@@ -158,3 +163,8 @@ set fill_cells        {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 set eco_setup_margin  5
 set eco_hold_margin   5
+
+# Margins of the rounds on extracted routes. Sign-off reads hold at FF a
+# few ps below the layout's own timer.
+set close_setup_margin 8
+set close_hold_margin  10

@@ -109,3 +109,12 @@ proc level_gap {} {
     lassign [dict get $figures tiles] first last
     expr {($first + $last) / 2 - $top}
 }
+
+# A padding buffer goes beside the cell that it drives. Left where the
+# buffer insertion puts it, a root pad stood in the spine, 85 um from the
+# tree's root buffer, and its two wires added 80 ps instead of 20.
+proc place_pad_at {pad load} {
+    lassign [[$load getInst] getLocation] x y
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+}

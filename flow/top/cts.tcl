@@ -118,10 +118,12 @@ while {abs($gap) > $clock_balance_tolerance} {
     if {$gap > 0} {
         set pad [insert_buffer -load_pins $top_loads -load_pins_on_diff_nets -buffer_cell $clock_root_buffer \
             -buffer_name clock_root_pad_$padding -net_name clock_root_pad_$padding]
+        place_pad_at $pad [lindex $top_loads 0]
         set top_loads [list [$pad findITerm A]]
     } else {
         set pad [insert_buffer -load_pins $tile_loads -buffer_cell $clock_trunk_buffer \
             -buffer_name tile_clock_pad_$padding -net_name tile_clock_pad_$padding]
+        place_pad_at $pad [lindex $tile_loads 0]
         set tile_loads [list [$pad findITerm A]]
         lappend trunk [$pad getName]
     }

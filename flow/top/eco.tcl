@@ -63,6 +63,7 @@ if {abs($gap) > $clock_balance_tolerance && $gap > 0} {
     for {set pad 1} {$pad <= $count} {incr pad} {
         set buffer [insert_buffer -load_pins $top_loads -load_pins_on_diff_nets -buffer_cell $clock_root_buffer \
             -buffer_name clock_eco_pad_$pad -net_name clock_eco_pad_$pad]
+        place_pad_at $buffer [lindex $top_loads 0]
         set top_loads [list [$buffer findITerm A]]
         lappend changed $buffer
     }
@@ -71,6 +72,7 @@ if {abs($gap) > $clock_balance_tolerance && $gap > 0} {
     for {set pad 1} {$pad <= $count} {incr pad} {
         set buffer [insert_buffer -load_pins $loads -buffer_cell $clock_trunk_buffer \
             -buffer_name tile_clock_eco_pad_$pad -net_name tile_clock_eco_pad_$pad]
+        place_pad_at $buffer [lindex $loads 0]
         set loads [list [$buffer findITerm A]]
         lappend changed $buffer
     }

@@ -27,6 +27,30 @@ proc route_with_overflow {log} {
 # Signals stay on M2 to M7 and keep off the chip's M7 bands, which are
 # obstructions since the floorplan. M8 and M9 carry the supply mesh alone.
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Clock nets are bounded to their span and a share more. Unbounded, some
+# found no room in the channels and over the bands and detoured up to 3.7
+# times their span, which spread the top's registers over 133 ps at SS.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set bounded 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} continue
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    bound_net_length $net [expr {$clock_detour_share * $span + $clock_detour_allowance}]
+    incr bounded
+}
+puts "grt: $bounded clock nets bounded in length"
 set overflow [route_with_overflow $reports/grt_first.log]
 puts "grt: first global route, overflow $overflow tracks"
 

@@ -24,38 +24,63 @@ place_pin -pin_name clk -layer [lindex $pin_ver_layers 0] -location [list $clock
     -force_to_die_boundary
 
 # ---------------------------------------------------------------------------
-# Scan pins on M7 over the central channel
+# Scan pins on M7
 # ---------------------------------------------------------------------------
 
-# The scan pins take every other M7 track outward from the channel's
-# middle, outside the reserved bands.
+# The chain through tile t enters and leaves above that tile's own scan
+# pins, since in func the chain output is held to the port budget and a
+# wire to the die's middle took 150 ps from the east column. The other scan
+# pins stand over the central channel. Pins keep a free M7 track between
+# them and stay out of the reserved bands.
+proc tile_pin_x {inst pin} {
+    set mpin [lindex [[[$inst getMaster] findMTerm $pin] getMPins] 0]
+    set rect [[lindex [$mpin getGeometry] 0] getBox]
+    [$inst getTransform] apply $rect
+    expr {([$rect xMin] + [$rect xMax]) / 2}
+}
+
 set layer [[[ord::get_db] getTech] findLayer $pin_north_layer]
 lassign [[$block findTrackGrid $layer] getGridPatternX 0] first count step
-set middle [expr {round(($clock_x * $dbu - $first) / $step)}]
 
-set free {}
-for {set distance 0} {[llength $free] < 2 * [llength [port_names scan_*]]} {incr distance} {
-    foreach index [list [expr {$middle - $distance}] [expr {$middle + $distance + 1}]] {
-        set x [expr {$first + $index * $step}]
-        set open 1
-        foreach band $reserved_bands {
-            if {$x > [lindex $band 0] - $step && $x < [lindex $band 1] + $step} {
-                set open 0
+set targets {}
+foreach port [port_names {scan_en scan_in* scan_out*}] {
+    set x [expr {round($clock_x * $dbu)}]
+    if {[regexp {^scan_(in|out)\[(\d+)\]$} $port -> direction chain] && $chain < 8} {
+        set inst [$block findInst u_tile_$chain]
+        set x [tile_pin_x $inst [expr {$direction eq "in" ? "scan_in\[0\]" : "scan_out\[3\]"}]]
+    }
+    lappend targets [list $port $x]
+}
+
+set taken {}
+foreach entry [lsort -integer -index 1 $targets] {
+    lassign $entry port x
+    set middle [expr {round(double($x - $first) / $step)}]
+    set slot {}
+    for {set distance 0} {$slot eq "" && $distance < $count} {incr distance} {
+        foreach index [list [expr {$middle - $distance}] [expr {$middle + $distance}]] {
+            set track [expr {$first + $index * $step}]
+            if {$slot ne "" || $index < 0 || $index >= $count} continue
+            if {[dict exists $taken [expr {$index - 1}]] || [dict exists $taken $index]
+                    || [dict exists $taken [expr {$index + 1}]]} continue
+            set open 1
+            foreach band $reserved_bands {
+                if {$track > [lindex $band 0] - $step && $track < [lindex $band 1] + $step} {
+                    set open 0
+                }
+            }
+            if {$open} {
+                set slot $index
             }
         }
-        if {$open} {
-            lappend free $index
-        }
     }
-}
-set free [lsort -integer $free]
-
-set slot 0
-foreach port [port_names {scan_en scan_in* scan_out*}] {
-    set x [expr {double($first + [lindex $free $slot] * $step) / $dbu}]
+    if {$slot eq ""} {
+        error "pins: no free M7 track for $port"
+    }
+    dict set taken $slot 1
+    set x [expr {double($first + $slot * $step) / $dbu}]
     place_pin -pin_name $port -layer $pin_north_layer -location [list $x $die_top] \
         -force_to_die_boundary
-    incr slot 2
 }
 
 # ---------------------------------------------------------------------------
