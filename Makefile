@@ -220,6 +220,13 @@ bench-fault:
 	SIMULATE='$(call simulate,cdeq_tb,tests/models/ICGx1_ASAP7_75t_R.v $(SRAM_MODEL) $(DESIGN_RTL) tb/cdeq_tb.sv)' \
 		WORK=$(BUILD)/bench_fault tests/run_bench_fault.sh
 
+# Faults planted in copies of the RTL, each of which breaks the reorder's
+# fill rule, must set off its assertion, and the intact design none.
+.PHONY: reorder-fault
+reorder-fault:
+	SIMULATE='$(call simulate,cdeq_tb,tests/models/ICGx1_ASAP7_75t_R.v $(SRAM_MODEL) $(DESIGN_RTL) tb/cdeq_tb.sv)' \
+		WORK=$(BUILD)/reorder_fault tests/run_reorder_fault.sh
+
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
@@ -262,6 +269,7 @@ ci-checks:
 	$(MAKE) check-faults
 	$(MAKE) tile-equiv-fault
 	$(MAKE) bench-fault
+	$(MAKE) reorder-fault
 	$(MAKE) tile-bench
 
 ci-model:

@@ -30,8 +30,14 @@ DR-3   Segment 0 overlap steps read a corner-turn  high      Reads from a half n
        tap.                                                                                        simulator with unknown SRAM contents.
 DR-4   A tile makes 140 outputs per period, 12     medium    Valid only for a valid segment and    ``workload`` over 15 segments,
        from windows that straddle old and new                for outputs whose window lies wholly  every beat compared and exactly 128
-       data, so the reorder would receive 280                in the new samples. ``grad_`` has     beats a segment. No assertion on the
-       words for a 256-word half.                            its own valid bit.                    reorder's fill was written (open).
+       data, so the reorder would receive 280                in the new samples. ``grad_`` has     beats a segment. The assertions
+       words for a 256-word half.                            its own valid bit.                    ``a_segment_long``,
+                                                                                                   ``a_segment_short`` and
+                                                                                                   ``a_write_read_half`` in the reorder
+                                                                                                   hold in every bench run, and fire on
+                                                                                                   the planted faults of
+                                                                                                   ``run_reorder_fault.sh``, such as
+                                                                                                   ``straddle`` (overlap outputs valid).
 DR-5   With ``rst_n`` low ``run`` is 0, so gated   high      ``run`` resets to 1 and stays high    ``reset_x`` in the four-state
        registers never see their synchronous                 during reset.                         simulator; ``core_reset``.
        reset and tiles can run out of phase.

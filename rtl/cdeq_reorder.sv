@@ -299,4 +299,25 @@ module cdeq_reorder
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Fill checks
+  // ---------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // A segment brings 128 valid outputs a tile in consecutive steps, which
+  // fill one half of 256 words. sym_valid moves only in a step, so a stall
+  // holds both sides of these checks.
+  a_write_read_half: assert property (@(posedge clk) disable iff (rst)
+      run & (write_early | write_late) |-> ~ready[write_half])
+    else $error("reorder half %0d written before all its words were read", $sampled(write_half));
+
+  a_segment_short: assert property (@(posedge clk) disable iff (rst)
+      ~sym_valid[TILES-1] |-> count == '0)
+    else $error("reorder segment ended after %0d of 128 valid outputs a tile", $sampled(count));
+
+  a_segment_long: assert property (@(posedge clk) disable iff (rst)
+      run & sym_valid[TILES-1] & (count == 7'd127) |=> ~sym_valid[TILES-1])
+    else $error("reorder segment has more than 128 valid outputs a tile, a half would take over 256 words");
+`endif
+
 endmodule
