@@ -56,7 +56,10 @@ for cell in merged.each_cell():
 if errors:
     sys.exit(f"gds: {errors} faults, nothing written")
 
+# No time stamps, so that the same layout streams to the same bytes and a
+# level's sign-off verdict stays with its GDS.
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 merged.write(out_file, save)
 print(f"gds: wrote {out_file} with {merged.cells()} cells")
