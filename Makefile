@@ -221,7 +221,8 @@ bench-fault:
 		WORK=$(BUILD)/bench_fault tests/run_bench_fault.sh
 
 # Faults planted in copies of the RTL, each of which breaks the reorder's
-# fill rule, must set off its assertion, and the intact design none.
+# fill rule or its room flag, must set off the assertion or bench check that
+# covers it, and the intact design none.
 .PHONY: reorder-fault
 reorder-fault:
 	SIMULATE='$(call simulate,cdeq_tb,tests/models/ICGx1_ASAP7_75t_R.v $(SRAM_MODEL) $(DESIGN_RTL) tb/cdeq_tb.sv)' \

@@ -270,13 +270,10 @@ def case_restart(taps):
     channel = link(6, 9.0, -0.45, 0.9, -0.05, 0.6)
     words = packets(cdeq.CD_COEF, coef_words(cd_coefficients(9.0, 0.25, taps)))
     words += packets(cdeq.ADAPT_CTRL, [adapt_ctrl(0, 1), 3379, 2])
-    fresh = identity_taps(200)
-    fresh[7] = (-40, 12)
-    fresh[12] = (36, -20)
-    fresh[0] = (-6, 3)
-    fresh[1] = (9, -2)
-    fresh[18] = (5, 7)
-    fresh[19] = (-11, 4)
+    # Every tap differs from its default, so that a write the decode drops
+    # changes the output.
+    fresh = [(-6, 3), (9, -2), (200, 0), (4, -7), (-3, 5), (-5, -4), (7, 2), (-40, 12), (2, 6), (-8, -3),
+             (5, -6), (-4, 8), (36, -20), (6, 3), (-7, -5), (3, -9), (-2, 4), (200, 0), (5, 7), (-11, 4)]
     # Packets that run over both ends of the tap range: the words outside it
     # must be dropped.
     # Row X goes in one-word packets and row Y in two-word packets, so that

@@ -138,6 +138,7 @@ module cdeq_tb;
   int          gap_idle;
   int          ready_low;
   bit          ready_low_counting;
+  bit          overlap_watch;
   int          seg_start_iter [SEG_DEPTH];
   bit          seg_parked     [SEG_DEPTH];
 
@@ -483,6 +484,7 @@ module cdeq_tb;
     gap_idle = 0;
     ready_low = 0;
     ready_low_counting = 1'b0;
+    overlap_watch = 1'b0;
     for (int s = 0; s < SEG_DEPTH; s++) begin
       seg_start_iter[s] = -1;
       seg_parked[s] = 1'b0;
@@ -557,6 +559,7 @@ module cdeq_tb;
     core_window_from = core_iter + 2;
     core_zone = 1'b1;
     core_ended = 1'b0;
+    overlap_watch = 1'b0;
   endtask
 
   task automatic note_core_rise();
@@ -759,6 +762,18 @@ module cdeq_tb;
     if (ready_low_counting && ready_now !== 1'b1) begin
       ready_low++;
     end
+
+    // An overlap step only completes the writes of the segment before it, so
+    // it is never withheld, and in_ready is low for exactly o cycles after a
+    // segment's last beat whatever out_ready does.
+    if (overlap_watch && ready_now === 1'b1) begin
+      overlap_watch = 1'b0;
+    end else if (overlap_watch && ready_low > overlap) begin
+      fail($sformatf("in_ready low for more than %0d cycles before segment %0d, an overlap step was withheld",
+                     overlap, beat_next / BEATS));
+      overlap_watch = 1'b0;
+    end
+
     if (in_fire) begin
       beat = beat_next % BEATS;
       segment = beat_next / BEATS;
@@ -775,6 +790,7 @@ module cdeq_tb;
       if (beat == BEATS - 1) begin
         ready_low = 0;
         ready_low_counting = 1'b1;
+        overlap_watch = 1'b1;
       end
       if (beat_next >= park_limit) begin
         flush_beats++;

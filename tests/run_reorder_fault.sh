@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ===========================================================================
-# run_reorder_fault.sh : reorder fill assertions against planted faults
+# run_reorder_fault.sh : reorder fill and room checks against planted faults
 # ===========================================================================
 
 # SIMULATE is the command that compiles and runs the bench, without
@@ -24,8 +24,8 @@ passed=0
 failed=0
 any_message='reorder (half|segment) '
 
-# $1 case name, $2 assertion message wanted (empty for none), $3 RTL file,
-# $4 sed edit of it (empty for none), then plusargs
+# $1 case name, $2 assertion or bench message wanted (empty for none),
+# $3 RTL file, $4 sed edit of it (empty for none), then plusargs
 run_case() {
     local name=$1 message=$2 source=$3 edit=$4
     shift 4
@@ -69,7 +69,7 @@ run_case() {
             failed=$((failed + 1))
             printf '%-10s FAILED %s (exit %s) on the intact design, see %s\n' "$name" "$verdict" "$status" "$log"
         fi
-    elif [ $status -ne 0 ] && grep -Eq -- "$message" "$log"; then
+    elif { [ $status -ne 0 ] || [ "$verdict" = "BENCH FAIL" ]; } && grep -Eq -- "$message" "$log"; then
         passed=$((passed + 1))
         printf '%-10s ok     %s\n' "$name" "$(grep -Eom1 -- "$message.*" "$log")"
     else
@@ -91,6 +91,11 @@ run_case ungated 'reorder segment ended after [0-9]+ of 128' rtl/cdeq_reorder.sv
 # Room flag that never falls, with the reader held back
 run_case no_room 'reorder half [01] written before' rtl/cdeq_reorder.sv \
     "s/room <= ~(ready\[write_half\] & (count_next != '0));/room <= 1'b1;/" +test=backpressure
+
+# Room flag that falls as soon as the write half is unread, which holds back
+# overlap steps that write nothing into it
+run_case early_room 'an overlap step was withheld' rtl/cdeq_reorder.sv \
+    "s/room <= ~(ready\[write_half\] & (count_next != '0));/room <= ~ready[write_half];/" +test=backpressure
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
