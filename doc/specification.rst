@@ -447,13 +447,14 @@ Quantity                             Value
 Tile cells, area                     25,330 cells, 3,541 um2
 Tile core at 58%                     72.95 x 83.70 um (6,106 um2)
 Tile die                             75.11 x 85.86 um
-Spine height                         10.80 um
+Spine height                         11.88 um (44 rows)
 Channels between tile columns        8.64 um
 West end                             26.46 um (two SRAM columns and their
                                      logic channel)
 East end                             14.36 um (reorder logic and one SRAM
                                      column)
-Core margin                          1.08 um
+Core margin                          1.08 um west and east, 0.27 um
+                                     south, 0.81 um north
 Top height H                         184.68 um
 Top width W = 2H                     369.36 um
 Top cells, area                      21,321 cells, 3,234 um2 without SRAMs

@@ -23,7 +23,7 @@ Top cells without tiles            21,321, 3,234 um2 without SRAMs
 All levels                         8 x 25,330 + 21,321 = 223,961 cells
 Tile outline                       75.11 x 85.86 um, core at 58.0%
 Top outline                        369.36 x 184.68 um
-Spine, channels                    10.80 um, 8.64 um
+Spine, channels                    11.88 um, 8.64 um
 Top utilization (specification)    42.8% against the planned 53% (open)
 Coverage, top bench                at least 90% of lines and branches
 Coverage, tile                     100% of lines and branches
