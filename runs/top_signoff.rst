@@ -2,9 +2,87 @@
 .. top_signoff.rst : the top's first whole sign-off run
 .. ==========================================================================
 
-=====================================
-Run record: top, first whole sign-off
-=====================================
+============================
+Run record: top sign-off
+============================
+
+The sign-off command was run whole on the top three times. The first run
+was on the first routed top and is kept below as history. The second and
+third ran on the closed layout of ``top_close.rst``.
+
+Closed layout
+=============
+
+The layout of commit 559fbaf was signed off whole twice: once from that
+commit, and once from commit b81ba92, whose RTL adds only the reorder
+buffer's fill assertions and whose bench adds the tests of the mutant
+survivors below. ``make`` rebuilt the layout between them to the same DEF
+(sha256 f607fa70). Run 2 gave::
+
+    SIGNOFF FAIL cdeq_top (not signed off): 22 passed; failed: routing, drc,
+    lvs, slack, electrical, levels, record; open: ir
+
+Five of those failures were only the pending rows of the first run, which
+no longer failed, and one was the tile's verdict, which belonged to a GDS
+streamed with another date. The GDS is now streamed without time stamps,
+the rows are gone, and the tile was signed off again on the same GDS. The
+figures of run 2 are given in the following table.
+
+==================  ===========================================================
+Figure              Value
+==================  ===========================================================
+Setup at SS         +1.66 ps in ``func`` (+599 ps in ``shift``)
+Hold                +9.38 ps at FF, +24.1 ps at SS
+Clock               493 ps mean arrival at SS, 57.7 ps skew, 22.7 ps slew
+Static IR drop      3.95% on VDD (27.7 mV) and 3.91% on VSS, at the west
+                    corner-turn SRAMs, against 1.5% (open)
+DRC                 no violation in the judged rules; 77,582 markers in 14
+                    rules that stock blocks break too, on 141 of 703 windows
+Router markers      0
+Power               78.0 mW at TT, 52.1 mW of it in the SRAM and tile models
+Coverage            99.5% of lines, 98.9% of branches
+Mutants             90% (all) and 90% (control) before the tests below
+Cells               20,563 synthesized, 38,846 placed with fill and taps
+==================  ===========================================================
+
+The static drop is the one real miss. The top's M8 mesh at a 21.6 um pitch
+feeds each M5 strap once in 21.6 um, the spine's straps join only every
+fourth rail, and each SRAM takes its 2 mW through the one or two top straps
+that cross it. A mesh at 10.8 um, own straps at 1.08 um over each SRAM and
+rail vias on every second spine strap read 0.78% at placement with the
+same analysis, but the ECO round did not route clean with the extra
+stacks (8,041 markers) in the time of this pass, so the layout keeps the
+sparser grid.
+
+Mutant survivors
+================
+
+The benches were extended for the survivors that a stimulus can show. The
+remaining ones cannot be seen at the ports, for the reasons in the
+following table.
+
+========  =====  ============================================================
+Survivor  Level  Reason
+========  =====  ============================================================
+1         top    changes only samples that the corner turn reads in period
+                 0, which never yields a valid output
+9         top    flips bit 0 of an operand compared against 32, which no
+                 value of the other bits lets decide
+104       top    needs ``run`` low while the first step of a period is
+                 pending, which the stream cannot reach, since that step is
+                 an overlap step and the reorder has room by then
+16, 17    tile   force bit 4 of an operand compared against 511, which no
+                 value of the other bits lets decide
+========  =====  ============================================================
+
+Survivors 21 (a lost ``INIT_TAP`` write inside a short packet) and 94 (a
+reorder room flag that stalls early) are now killed by the ``restart`` and
+``backpressure`` runs. The tile's own bench kills four control mutants of
+the tile that the top-level bench cannot reach, because the top resets
+the coefficient pins with the tile and drops invalid outputs.
+
+First routed top
+================
 
 The sign-off command was run whole on the first routed top (the second
 detailed-routing call of ``top_route.rst``, streamed to GDS with the tile's
