@@ -92,3 +92,25 @@ Six mutants survived the draw, within the bars. Each was examined.
 * ``cdeq_cd_fir.sv:97``: the clock-gate enable of pair 5's pre-adder. A
   masked pair contributes zero whatever its pre-adder holds, so the enable
   only saves power, and no output can show it.
+
+Fourth run
+==========
+
+The session after the first top closure rebuilt the tile from the
+committed flow on a new machine. The routed DEF came out byte for byte as
+before, and a whole run gave the same figures. After the tile's own bench
+was added (``tb/cdeq_tile_tb.sv``, listed as an extra bench) and the GDS
+was streamed without time stamps, the run on commit 0412c84 gave::
+
+    PASS  mutants      2 of 2 items passed
+            note: all: 93.3% by the design's own bench alone
+            note: control: 80.0% by the design's own bench alone
+    SIGNOFF PASS cdeq_tile: 26 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, goals, faults, record
+
+With the tile's bench the draw catches every mutant but the two of
+``cdeq_gradient.sv:64``. The reset and mask survivors above are killed by
+its mid-period reset with odd values on every input and by a pair masked
+for one period and released. The bars at a release count the design's own
+bench only, where the figures stay at 93.3% and 80%. Setup, hold, skew,
+power and drop are those of the table above.
