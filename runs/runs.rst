@@ -27,6 +27,11 @@ Tile sign-off, run 3            tile   sign-off      +31.5   0        +8.75    0
 Top global route after repair   top    grt           -313             -82      1,820                         ``top_route.rst``
 Top detailed route, call 2      top    route         -327             -117                2,816              ``top_route.rst``
 Top sign-off, run 1             top    sign-off      -243.6  -36,970  -62.9               fail               ``top_signoff.rst``
+Top, no crosstalk cure, ECO     top    eco           -58.1            +5.7     0          0                  ``top_close.rst``
+Top with the close stage        top    close         -16.9            +10.9    0          0                  ``top_close.rst``
+Top closed, commit 559fbaf      top    close         +7.5     0       +10.4    0          0      5,138       ``top_close.rst``
+Tile sign-off, run 4            tile   sign-off      +31.5    0       +8.75    0          0      4,153       ``tile_signoff.rst``
+Top sign-off, run 2             top    sign-off      +1.66    0       +9.38               0                  ``top_signoff.rst``
 ==============================  =====  ============  ======  =======  =======  =========  =====  ==========  ========================
 
 The overflow of the placed top is that of a trial global route. The bench

@@ -86,6 +86,15 @@ What was tried and dropped
 * The tool's own evening of a routed clock tree. Each of its rounds was
   undone, since it cost hold or setup, and on global routes it changed no
   cell.
+* A denser supply grid against the static drop of ``top_signoff.rst``: M8
+  and M9 at a 10.8 um pitch, M5 straps at 1.08 um over each SRAM with their
+  own stacks, and rail vias on every second spine strap. The drop read
+  0.78% at placement and 0.94% routed, against 3.95%. The extra stacks cost
+  the routes: with the setup repair in the ECO round, its reroute of 13,776
+  nets ended with 8,041 markers; with that repair left to the close stage
+  the route was clean, but the close rounds ended at -29 ps of setup with
+  14 slew violations and 133 ps of clock spread. The grid change is not
+  committed, and it is the next step for the top.
 
 Open
 ====

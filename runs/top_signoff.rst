@@ -49,10 +49,50 @@ The static drop is the one real miss. The top's M8 mesh at a 21.6 um pitch
 feeds each M5 strap once in 21.6 um, the spine's straps join only every
 fourth rail, and each SRAM takes its 2 mW through the one or two top straps
 that cross it. A mesh at 10.8 um, own straps at 1.08 um over each SRAM and
-rail vias on every second spine strap read 0.78% at placement with the
-same analysis, but the ECO round did not route clean with the extra
-stacks (8,041 markers) in the time of this pass, so the layout keeps the
-sparser grid.
+rail vias on every second spine strap read 0.78% at placement and 0.94%
+routed, with the same analysis and the instance powers of run 2. That
+layout does not close yet (``top_close.rst``), so the signed-off layout
+keeps the sparser grid.
+
+Own checks
+==========
+
+The project's own checks ran on the same layouts, the flat ones with the
+parasitics that the sign-off runs extracted. Their figures are given in
+the following table.
+
+=======================  ====================================================
+Check                    Result
+=======================  ====================================================
+Scan flush               pass: tile 4 chains of 686 flip-flops; top 12
+                         chains (8 of 2,744 through the tiles, 1,754, 1,754,
+                         1,752 and 194 on ``cfg_clk``)
+Four-state reset         pass: RTL and both synthesized netlists, no unknown
+                         control output after reset (256 beats)
+Flat timing, SS          pass: ``run`` +230.8 ps setup, +186.7 ps hold (136
+                         ends); ``tap_data`` +21.1 ps setup, +107.7 ps hold
+                         (3,200 ends)
+Flat timing, FF          pass: ``run`` +474.9 ps, +93.7 ps; ``tap_data``
+                         +427.2 ps, +35.9 ps
+Skew, both levels        pass: 62.5 ps at SS and 46.0 ps at FF over 27,236
+                         clk sinks, SRAM clock pins included
+SLVT share               pass: 23.9% tile, 19.1% top (final DEF)
+Floorplan and pins       pass, with the known utilization shortfall (41.2%
+                         at the floorplan against 53%): spine 11.88 um,
+                         channels 8.69 um, 387 of 387 pins on their edge,
+                         33.3% of the M7 tracks in 17 even bands
+Gap runs                 identical: seeds 1 and 2 put 57 and 58 gaps into
+                         the stream and compare all 1,920 beats with the
+                         vectors of the gap-free workload, with no mismatch
+=======================  ====================================================
+
+The flat run also reports its worst paths of any kind. At SS the port path
+from ``in_valid`` to the ``run`` copy of column 3 reads -4.7 ps there, and
+the copy of column 2 -0.4 ps. The flat design counts the port budget from
+the mean clock arrival over its port registers (552.5 ps), 59 ps later
+than the block's own timing does (493.3 ps), whose slack check passes.
+This is a difference between the two ways of timing the port, and it is
+written down here as a weakness of the flat view.
 
 Mutant survivors
 ================
