@@ -88,8 +88,12 @@ What was tried and dropped
   cell.
 * A denser supply grid against the static drop of ``top_signoff.rst``: M8
   and M9 at a 10.8 um pitch, M5 straps at 1.08 um over each SRAM with their
-  own stacks, and rail vias on every second spine strap. The drop read
-  0.78% at placement and 0.94% routed, against 3.95%. The extra stacks cost
+  own stacks, and rail vias on every second spine strap. With the tiles
+  given no power, as in the second sign-off run, the drop read 0.78% at
+  placement and 0.94% routed, against 3.95%. With each tile drawing its
+  16.0 mW through the top's grid, as in the third run, it read 2.55%
+  routed, against 4.75%, so the tiles' feeds need more than this grid
+  gives. The extra stacks also cost
   the routes: with the setup repair in the ECO round, its reroute of 13,776
   nets ended with 8,041 markers; with that repair left to the close stage
   the route was clean, but the close rounds ended at -29 ps of setup with
