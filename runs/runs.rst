@@ -32,6 +32,7 @@ Top with the close stage        top    close         -16.9            +10.9    0
 Top closed, commit 559fbaf      top    close         +7.5     0       +10.4    0          0      5,138       ``top_close.rst``
 Tile sign-off, run 4            tile   sign-off      +31.5    0       +8.75    0          0      4,153       ``tile_signoff.rst``
 Top sign-off, run 2             top    sign-off      +1.66    0       +9.38               0                  ``top_signoff.rst``
+Top sign-off, run 3             top    sign-off      +1.66    0       +9.38               0                  ``top_signoff.rst``
 ==============================  =====  ============  ======  =======  =======  =========  =====  ==========  ========================
 
 The overflow of the placed top is that of a trial global route. The bench

@@ -14,10 +14,10 @@ Closed layout
 =============
 
 The layout of commit 559fbaf was signed off whole twice: once from that
-commit, and once from commit b81ba92, whose RTL adds only the reorder
-buffer's fill assertions and whose bench adds the tests of the mutant
-survivors below. ``make`` rebuilt the layout between them to the same DEF
-(sha256 f607fa70). Run 2 gave::
+commit (run 2), and once from commit e9c52b6 (run 3), whose RTL adds only
+the reorder buffer's fill assertions and whose bench adds the tests of the
+mutant survivors below. ``make`` rebuilt the layout between them to the
+same DEF (sha256 f607fa70). Run 2 gave::
 
     SIGNOFF FAIL cdeq_top (not signed off): 22 passed; failed: routing, drc,
     lvs, slack, electrical, levels, record; open: ir
@@ -25,8 +25,17 @@ survivors below. ``make`` rebuilt the layout between them to the same DEF
 Five of those failures were only the pending rows of the first run, which
 no longer failed, and one was the tile's verdict, which belonged to a GDS
 streamed with another date. The GDS is now streamed without time stamps,
-the rows are gone, and the tile was signed off again on the same GDS. The
-figures of run 2 are given in the following table.
+the rows are gone, and the tile was signed off again on the same GDS.
+Run 3 then gave, in 46 minutes on 8 cores::
+
+    SIGNOFF OPEN cdeq_top (not signed off): 28 passed; open: ir; not
+    applicable: frozen, antenna, rebuilt, faults, record
+
+Run 3 gave each tile the 16.0 mW of its own sign-off run in the top's IR
+analysis, where run 2 had given the tiles none, so its drop reads 4.75% on
+VDD and 4.78% on VSS, worst at the tiles' supply straps (33.3 mV at
+``u_tile_1``). The figures of both runs are given in the following table;
+where one value is given, both runs read it.
 
 ==================  ===========================================================
 Figure              Value
@@ -34,25 +43,30 @@ Figure              Value
 Setup at SS         +1.66 ps in ``func`` (+599 ps in ``shift``)
 Hold                +9.38 ps at FF, +24.1 ps at SS
 Clock               493 ps mean arrival at SS, 57.7 ps skew, 22.7 ps slew
-Static IR drop      3.95% on VDD (27.7 mV) and 3.91% on VSS, at the west
-                    corner-turn SRAMs, against 1.5% (open)
+Static IR drop      run 2, tiles without power: 3.95% on VDD (27.7 mV) and
+                    3.91% on VSS, at the west corner-turn SRAMs; run 3,
+                    tiles at 16.0 mW: 4.75% on VDD and 4.78% on VSS;
+                    against 1.5% (open)
 DRC                 no violation in the judged rules; 77,582 markers in 14
                     rules that stock blocks break too, on 141 of 703 windows
 Router markers      0
-Power               78.0 mW at TT, 52.1 mW of it in the SRAM and tile models
+Power               78.0 mW at TT without the tiles' own power (run 2),
+                    205.9 mW with it (run 3)
 Coverage            99.5% of lines, 98.9% of branches
-Mutants             90% (all) and 90% (control) before the tests below
+Mutants             90% and 90% (control) in run 2; 93.3% and 95% in run 3,
+                    with the tests below
 Cells               20,563 synthesized, 38,846 placed with fill and taps
 ==================  ===========================================================
 
 The static drop is the one real miss. The top's M8 mesh at a 21.6 um pitch
-feeds each M5 strap once in 21.6 um, the spine's straps join only every
-fourth rail, and each SRAM takes its 2 mW through the one or two top straps
-that cross it. A mesh at 10.8 um, own straps at 1.08 um over each SRAM and
-rail vias on every second spine strap read 0.78% at placement and 0.94%
-routed, with the same analysis and the instance powers of run 2. That
-layout does not close yet (``top_close.rst``), so the signed-off layout
-keeps the sparser grid.
+feeds each M5 strap, the tiles' included, once in 21.6 um, the spine's
+straps join only every fourth rail, and each SRAM takes its 2 mW through
+the one or two top straps that cross it. A mesh at 10.8 um, own straps at
+1.08 um over each SRAM and rail vias on every second spine strap read
+2.55% routed with the instance powers of run 3 (0.94% with those of run
+2). That layout does not close timing yet (``top_close.rst``), so the
+signed-off layout keeps the sparser grid, and the tiles' feeds need more
+than that grid gives.
 
 Own checks
 ==========
@@ -81,6 +95,8 @@ Floorplan and pins       pass, with the known utilization shortfall (41.2%
                          at the floorplan against 53%): spine 11.88 um,
                          channels 8.69 um, 387 of 387 pins on their edge,
                          33.3% of the M7 tracks in 17 even bands
+IR total                 fail: 0.23% in the tile and 4.79% in the top (VSS,
+                         run 3) add to 5.02% against 2.5% (open)
 Gap runs                 identical: seeds 1 and 2 put 57 and 58 gaps into
                          the stream and compare all 1,920 beats with the
                          vectors of the gap-free workload, with no mismatch
