@@ -33,3 +33,21 @@ The outline follows the derivation of the specification, section 8, from
 the measured areas with the tile at 58%. The top's utilization falls short
 of its planned 53% because the top has fewer cells than the 2:1 outline
 leaves room for, and this stays open in ``signoff/pending``.
+
+Changes after the freeze
+========================
+
+The RTL has changed once since the freeze, for the reason given in the
+following table.
+
+==========  ================================  ===============================
+Commit      Change                            Reason
+==========  ================================  ===============================
+01a7dc8     three assertions on the reorder   design review DR-4; synthesis
+            buffer's fill, which synthesis    skips them and the top's
+            skips                             netlist is byte-identical
+==========  ================================  ===============================
+
+The cases of the second plan review (DR-13 and DR-14) needed no RTL
+change. The minimum reset width went into the specification, and the
+restart rule was already built.
