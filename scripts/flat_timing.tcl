@@ -18,6 +18,17 @@ proc name_of {object} {
     string map {\\ {}} [get_full_name $object]
 }
 
+# Cells on the data path, the launching register included
+proc stages {end} {
+    set count 0
+    foreach pin [[$end path] pins] {
+        if {[get_property $pin direction] eq "output"} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # ---------------------------------------------------------------------------
 # One class of paths
 # ---------------------------------------------------------------------------
@@ -180,8 +191,9 @@ foreach label {run tap_data in_valid} {
     foreach delay {max min} {
         if {[dict exists $worst_end $label $delay]} {
             set end [dict get $worst_end $label $delay]
-            puts [format "worst %-8s %-5s %8s ps  %s -> %s" $label [expr {$delay eq "max" ? "setup" : "hold"}] \
-                [ps [$end slack]] [name_of [$end startpoint]] [name_of [$end pin]]]
+            puts [format "worst %-8s %-5s %8s ps  %2d stages  %s -> %s" $label \
+                [expr {$delay eq "max" ? "setup" : "hold"}] [ps [$end slack]] [stages $end] \
+                [name_of [$end startpoint]] [name_of [$end pin]]]
         }
     }
 }
@@ -201,7 +213,7 @@ puts [format "worst setup slack %s ps, worst hold slack %s ps at %s" \
 if {[info exists ::env(FLAT_REPORT)] && $::env(FLAT_REPORT) ne ""} {
     report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $::env(FLAT_REPORT)
     report_checks -path_delay min -group_path_count 20 -digits 1 >> $::env(FLAT_REPORT)
-    foreach label {run tap_data} {
+    foreach label {run tap_data in_valid} {
         foreach delay {max min} {
             if {[dict exists $worst_end $label $delay]} {
                 set end [dict get $worst_end $label $delay]
