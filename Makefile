@@ -363,6 +363,31 @@ own-faults:
 	BUILD=$(BUILD) tests/run_own_faults.sh
 
 # ---------------------------------------------------------------------------
+# Demonstrations
+# ---------------------------------------------------------------------------
+
+# Inputs. GAP_REFERENCES, such as rtl=FILE, stands a stored dump in for
+# that design's gap-free run, as the fault case does.
+GAP_TOP_NETLIST  ?= $(TOP)/final.v
+GAP_TILE_NETLIST ?= $(TILE)/final.v
+GAP_SEEDS        ?= 1 2
+GAP_JOBS         ?= 3
+GAP_WORK         ?= $(BUILD)/gap_run
+GAP_REFERENCES   ?=
+
+.PHONY: gap-run
+
+# The bench's gaps test on each seed, on the RTL and on the final netlists,
+# its output compared bit for bit with the gap-free run of the same design.
+# The stitched chains leave scan_out unknown after reset, so the netlist
+# runs skip that check.
+gap-run: $(OWN)/cells.v
+	python3 scripts/gap_run.py --work $(GAP_WORK) --seeds '$(GAP_SEEDS)' --jobs $(GAP_JOBS) \
+		$(foreach reference,$(GAP_REFERENCES),--reference $(reference)) \
+		--run 'rtl=$(call simulate,cdeq_tb,tests/models/ICGx1_ASAP7_75t_R.v $(SRAM_MODEL) $(DESIGN_RTL) tb/cdeq_tb.sv)' \
+		--run 'netlist=$(call simulate,cdeq_tb,$(NETLIST_MODELS) $(SRAM_MODEL) $(GAP_TOP_NETLIST) $(GAP_TILE_NETLIST) tb/cdeq_tb.sv,SCAN_STITCHED)'
+
+# ---------------------------------------------------------------------------
 # Sign-off and hand-off
 # ---------------------------------------------------------------------------
 

@@ -79,6 +79,8 @@ module cdeq_tb;
   real   cfg_period_ns;
   real   reset_ns;
   bit    setup_done;
+  string dump_path;
+  int    dump_fd;
 
   // two cases side by side, the second one only for the core reset runs
   logic [191:0] in_mem       [IN_DEPTH];
@@ -159,6 +161,11 @@ module cdeq_tb;
   int          out_idle;
   int          gap_cycles;
   int          gap_count;
+  int          gap_single;
+  int          gap_cma;
+  int          gap_dd;
+  int          low_run;
+  bit          low_run_gap;
   int          stall_cycles;
   int          held_cycles;
 
@@ -200,6 +207,10 @@ module cdeq_tb;
   task automatic finish_run();
     if (!finishing) begin
       finishing = 1'b1;
+      if (dump_fd != 0) begin
+        $fclose(dump_fd);
+        dump_fd = 0;
+      end
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -446,6 +457,7 @@ module cdeq_tb;
 
     errors = 0;
     finishing = 1'b0;
+    dump_fd = 0;
     cfg_loaded = 0;
     overlap = 12;
     for (int s = 0; s < SLOTS; s++) begin
@@ -507,6 +519,11 @@ module cdeq_tb;
     out_idle = 0;
     gap_cycles = 0;
     gap_count = 0;
+    gap_single = 0;
+    gap_cma = 0;
+    gap_dd = 0;
+    low_run = 0;
+    low_run_gap = 1'b0;
     stall_cycles = 0;
     held_cycles = 0;
 
@@ -574,6 +591,8 @@ module cdeq_tb;
 
   task automatic core_drive();
     bit offer;
+    bit gap_now;
+    int segment;
 
     // reset
     if (rst_n !== core_rst_target) begin
@@ -613,6 +632,7 @@ module cdeq_tb;
 
     // input beats
     offer = beat_next < park_limit && beat_next < in_count[in_slot] || flush_on && flush_wanted();
+    gap_now = 1'b0;
     if (offer && gap_mode == GAPS_RANDOM) begin
       if (gap_idle > 0) begin
         gap_idle--;
@@ -634,10 +654,29 @@ module cdeq_tb;
         gap_idle--;
         gap_count++;
         offer = 1'b0;
+        segment = beat_next / BEATS;
+        if (segment < SEG_DEPTH && mode_dd[in_slot][segment] == 1) begin
+          gap_dd++;
+        end else if (segment < SEG_DEPTH && mode_dd[in_slot][segment] == 0) begin
+          gap_cma++;
+        end
       end
       if (!offer) begin
         gap_cycles++;
+        gap_now = 1'b1;
       end
+    end
+
+    // A single-cycle gap is one random gap cycle with in_valid high on
+    // either side. Gaps that run into a park are not counted.
+    if (offer) begin
+      if (low_run == 1 && low_run_gap) begin
+        gap_single++;
+      end
+      low_run = 0;
+    end else begin
+      low_run_gap = low_run == 0 ? gap_now : low_run_gap && gap_now;
+      low_run++;
     end
     if (offer && beat_next < in_count[in_slot]) begin
       in_valid = 1'b1;
@@ -702,10 +741,15 @@ module cdeq_tb;
         x_reported[2] = 1'b1;
         fail($sformatf("out_data is unknown while out_valid is high: %h", data_now));
       end
+      // A netlist with stitched chains drives scan_out from the last
+      // flip-flop of each chain, which may have no reset. SCAN_STITCHED
+      // leaves scan_out unchecked there.
+`ifndef SCAN_STITCHED
       if ($isunknown(scan_out) && !x_reported[3]) begin
         x_reported[3] = 1'b1;
         fail($sformatf("scan_out is unknown after reset: %b", scan_out));
       end
+`endif
     end
 
     in_fire = in_valid === 1'b1 && ready_now === 1'b1 && x_check_on;
@@ -799,6 +843,9 @@ module cdeq_tb;
     end
 
     // output beats
+    if (out_fire && dump_fd != 0) begin
+      $fdisplay(dump_fd, "%h", data_now);
+    end
     if (out_fire) begin
       if (out_index >= out_count[out_slot]) begin
         fail($sformatf("output beat %0d of case %s is beyond the %0d beats of out.hex: %h",
@@ -1205,16 +1252,9 @@ module cdeq_tb;
   // ==========================================================================
 
   task automatic report_workload();
-    int first;
     int count;
     int span;
     int cycles;
-    int dd_first;
-    int dd_last;
-    int cma_last;
-    int segments;
-    real power [SEG_DEPTH];
-    real tolerance;
 
     // segment period
     cycles = -1;
@@ -1241,7 +1281,20 @@ module cdeq_tb;
       end
     end
 
-    // slicer distance power per segment
+    report_modes();
+  endtask
+
+  // Slicer distance power of each output segment by its mode, which must
+  // fall through the CMA segments and further in the DD segments.
+  task automatic report_modes();
+    int first;
+    int dd_first;
+    int dd_last;
+    int cma_last;
+    int segments;
+    real power [SEG_DEPTH];
+    real tolerance;
+
     segments = out_count[0] / BEATS;
     first = -1;
     cma_last = -1;
@@ -1434,6 +1487,15 @@ module cdeq_tb;
     $display("test %s, seed %0d, clk period %0.3f ns, cfg_clk period %0.3f ns", test_name, seed, period_ns,
              cfg_period_ns);
 
+    // output dump
+    if ($value$plusargs("dump=%s", dump_path)) begin
+      dump_fd = $fopen(dump_path, "w");
+      if (dump_fd == 0) begin
+        fail($sformatf("cannot write the output dump %s", dump_path));
+        finish_run();
+      end
+    end
+
     case (test_name)
       "core_reset", "short_reset", "reacquire": begin
         load_case(0, "workload", 0, 0);
@@ -1463,6 +1525,7 @@ module cdeq_tb;
       "gaps": begin
         gap_mode = GAPS_RANDOM;
         stream_case(0, segments_in(0), 1'b0, -1);
+        report_modes();
       end
       "backpressure": begin
         sink_mode = SINK_STALLS;
@@ -1492,6 +1555,8 @@ module cdeq_tb;
              core_iter);
     $display("in_valid gaps: %0d in %0d cycles, out_ready low: %0d cycles, beat held by in_ready: %0d cycles",
              gap_count, gap_cycles, stall_cycles, held_cycles);
+    $display("in_valid single-cycle gaps: %0d", gap_single);
+    $display("in_valid gaps by segment mode: %0d in CMA, %0d in DD", gap_cma, gap_dd);
     $display("beats past the end of the stream to drain the last segment: %0d", flush_beats);
     if (out_index < out_expect) begin
       fail($sformatf("only %0d of %0d output beats arrived", out_index, out_expect));

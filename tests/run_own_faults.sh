@@ -90,5 +90,13 @@ expect_fail ir_total_over IR_TOTAL 'IR drop of tile and top 2\.700%' \
 expect_fail ir_total_missing IR_TOTAL 'has no figure ir_drop_pct' \
     ir-total IR_TILE_REPORT=$cases/ir_total/tile_report.json IR_TOP_REPORT=$cases/ir_total/top_no_ir.json
 
+# ---------------------------------------------------------------------------
+# Gap run: gap-free RTL output with one bit flipped
+# ---------------------------------------------------------------------------
+
+python3 $cases/gap_run/generate.py $cases/workload/out.hex $work/gap_flipped.hex > /dev/null
+expect_fail gap_run_flipped_bit GAP_RUN 'beat 1000 differs from the gap-free run in bit 77' \
+    gap-run GAP_WORK=$work/gap_run GAP_REFERENCES=rtl=$work/gap_flipped.hex
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
