@@ -402,11 +402,63 @@ signoff: tile top
 	signoff run signoff/cdeq_top.toml -j $(THREADS)
 	$(MAKE) own-checks
 
+# Each level's views go under the names the chip reads. Layout, netlist and
+# parasitics come from the final stage, the rest from the views sessions.
+# $(call handoff_level,DESIGN,BUILD_DIR,VIEWS_DIR)
+define handoff_level
+	cp $(2)/final.gds $(HANDOFF)/$(1).gds
+	cp $(2)/final.v $(HANDOFF)/$(1).v
+	cp $(3)/$(1).lef $(3)/$(1).func.sdc $(3)/$(1).shift.sdc $(foreach corner,ss tt ff,$(3)/$(1)_$(corner).lib) $(HANDOFF)/
+	for corner in ss tt ff; do cp $(2)/final_$$corner.spef $(HANDOFF)/$(1)_$$corner.spef || exit 1; done
+endef
+
 handoff: tile top
-	@mkdir -p $(HANDOFF)
-	cp $(TOP)/final.gds $(HANDOFF)/cdeq_top.gds
-	cp $(TOP)/final.v $(HANDOFF)/cdeq_top.v
-	cp $(TOP_HANDOFF) $(HANDOFF)/
-	cp $(TILE)/final.v $(HANDOFF)/cdeq_tile.v
-	cp $(TILE)/final_ss.spef $(TILE)/final_ff.spef $(TILE)/final_tt.spef $(TILE_HANDOFF) $(HANDOFF)/
-	cp constraints/cdeq_top.func.sdc constraints/cdeq_top.shift.sdc $(HANDOFF)/
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	$(call handoff_level,cdeq_top,$(TOP),$(TOP_VIEWS))
+	$(call handoff_level,cdeq_tile,$(TILE),$(TILE_VIEWS))
+	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-readback HANDOFF_DIR=$(HANDOFF) \
+		HANDOFF_READS='$(HANDOFF_ALL_READS)'
+
+# ---------------------------------------------------------------------------
+# Read-back of the hand-off views
+# ---------------------------------------------------------------------------
+
+# HANDOFF_DIR and HANDOFF_READS point the read-back at another folder and
+# at some of the reads, as the fault case does.
+HANDOFF_DIR  ?= $(HANDOFF)
+HANDOFF_JOBS ?= 2
+STA          ?= sta
+KLAYOUT      ?= klayout
+READBACK      = $(HANDOFF_DIR)/readback
+
+# Reads are named KIND_LEVEL_CORNER_MODE. Each corner of a level has an sta
+# session of its own, and the shift constraints are read at SS.
+HANDOFF_ALL_READS := $(foreach level,tile top,$(foreach corner,ss tt ff,timing_$(level)_$(corner)_func) \
+	timing_$(level)_ss_shift library_$(level) gds_$(level)) abstract
+HANDOFF_READS     ?= $(HANDOFF_ALL_READS)
+
+read_word = $(word $(2),$(subst _, ,$(1)))
+read_env  = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_READ=$(call read_word,$(1),1) HANDOFF_LEVEL=$(call read_word,$(1),2) \
+	HANDOFF_CORNER=$(call read_word,$(1),3) HANDOFF_MODE=$(call read_word,$(1),4)
+read_tool = $(if $(filter gds,$(call read_word,$(1),1)), \
+	QT_QPA_PLATFORM=offscreen $(PINNED) $(KLAYOUT) -zz -r scripts/read_handoff_gds.py, \
+	$(if $(filter abstract,$(1)),$(PINNED) $(OPENROAD) -no_init -no_splash -exit scripts/read_handoff.tcl, \
+	$(PINNED) $(STA) -no_init -exit scripts/read_handoff.tcl))
+
+.PHONY: handoff-readback readback-start $(HANDOFF_READS:%=readback-%)
+
+readback-start:
+	@rm -rf $(READBACK)
+	@mkdir -p $(READBACK)
+
+# A read that fails or crashes still ends its log with the exit status, and
+# the summary judges every log.
+$(HANDOFF_READS:%=readback-%): readback-%: | readback-start
+	@echo "read $* -> $(READBACK)/$*.log"
+	@start=$$(date +%s); \
+	( $(call read_env,$*) $(call read_tool,$*) ) > $(READBACK)/$*.log 2>&1; \
+	echo "exit status $$? after $$(($$(date +%s) - start)) s" >> $(READBACK)/$*.log
+
+handoff-readback: $(HANDOFF_READS:%=readback-%)
+	@python3 scripts/handoff_summary.py --dir $(HANDOFF_DIR) --reads '$(HANDOFF_READS)'

@@ -98,5 +98,18 @@ python3 $cases/gap_run/generate.py $cases/workload/out.hex $work/gap_flipped.hex
 expect_fail gap_run_flipped_bit GAP_RUN 'beat 1000 differs from the gap-free run in bit 77' \
     gap-run GAP_WORK=$work/gap_run GAP_REFERENCES=rtl=$work/gap_flipped.hex
 
+# ---------------------------------------------------------------------------
+# Hand-off read-back: the tile's SS parasitics cut off after half their nets
+# ---------------------------------------------------------------------------
+
+# The other views are links to the real hand-off, which make handoff wrote.
+mkdir -p $work/handoff
+ln -s "$(cd $BUILD/handoff && pwd)"/cdeq_* $work/handoff/
+rm -f $work/handoff/cdeq_tile_ss.spef
+python3 $cases/handoff/truncate_spef.py $BUILD/handoff/cdeq_tile_ss.spef $work/handoff/cdeq_tile_ss.spef > /dev/null
+expect_fail handoff_truncated_spef HANDOFF_READBACK \
+    'timing_tile_ss_func: [0-9]+ drivers with loads have no parasitics in cdeq_tile_ss\.spef' \
+    handoff-readback HANDOFF_DIR=$work/handoff HANDOFF_READS=timing_tile_ss_func
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
