@@ -348,7 +348,7 @@ ir-total:
 	python3 scripts/ir_total.py --tile $(IR_TILE_REPORT) --top $(IR_TOP_REPORT)
 
 # Every own check runs, even after a failure.
-OWN_CHECKS := check-floorplan-tile check-floorplan-top scan-flush-tile scan-flush-top reset-x flat-timing skew ir-total
+OWN_CHECKS := check-floorplan-tile check-floorplan-top scan-flush-tile scan-flush-top reset-x flat-timing skew ir-total gap-run
 
 own-checks:
 	@failed=0; \

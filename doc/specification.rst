@@ -449,10 +449,14 @@ Straps under the bands  At each M8 strap of its net, a top strap that a
                         reserved band covers takes a via array onto a short
                         M6 strap that runs out of the band, and vias from
                         M6 to M8 there.
-Spine                   One M8 pair; its stacks keep only their middle cuts,
-                        and the M5 straps join every fourth rail, which
-                        leaves the spine's buses their tracks. The spine's
-                        cells read the top's worst drop (an open item).
+Spine                   One M8 pair. Its stacks keep only their middle cuts,
+                        and each M5 strap joins every second rail of its
+                        net, which leaves the spine's buses their tracks.
+                        A strap beside one that a reserved band leaves
+                        without a stack joins every rail.
+Channels and ends       The top's M5 straps outside the tiles and the SRAMs
+                        are 0.312 um wide, each widened away from its
+                        partner of the other net.
 ======================  ====================================================
 
 7 Budgets

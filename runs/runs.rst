@@ -47,6 +47,8 @@ Top sign-off, run 4             top    sign-off      +12.6    0       +10.7     
 Grid feeding the spine's cells  top    route         -246             -68      5          1100               ``top_ir.rst``
 Top, layout of record           top    close         +6.5     0       +10.4    2          0                  ``top_outline.rst``
 Top sign-off, run 5             top    sign-off      +8.3     0       +10.9               0                  ``top_signoff.rst``
+Rail vias and wide straps       top    close         +9.4     0       +10.1    0          74                 ``top_ir.rst``
+The same, straps widened apart  top    close         +12.4    0       +11.7    0          0                  ``top_ir.rst``
 ==============================  =====  ============  ======  =======  =======  =========  =====  ==========  ========================
 
 The overflow of the placed top is that of a trial global route. The bench

@@ -135,3 +135,105 @@ last row, keeps the stacks out of the bands and the spine of run 4, which
 estimates 26.7 mV on VDD and 19.1 mV on VSS (3.8%): the spine's cells draw their current over
 0.12 um straps and stacks cut to 0.3 um, and those are what the spine's
 buses leave. The drop of the spine's cells stays open.
+
+The rail vias and the straps outside the tiles
+----------------------------------------------
+
+Sign-off run 5 (``top_signoff.rst``) read 24.1 mV on VDD at the spine's
+top row of cells. The same analyser, given the layout of record (commit
+360f991) with the instance powers of that run, reproduced 24.1 mV, and the
+split by layer group found a different cause from the one assumed above:
+
+=====================================================  =====  =====  ========
+Layout of record, VDD (mV)                             Spine  West   Channels
+=====================================================  =====  =====  ========
+As built                                               24.1   17.1   16.6
+M1 near zero                                           13.9
+M2 to M4 and the vias V1 to V4 near zero               12.2
+M5 near zero                                           22.3   7.0    3.8
+=====================================================  =====  =====  ========
+
+In the spine the current of a rail reaches M5 through a stack of single
+cuts, and with one rail in four joined at each strap, a rail had such a
+stack only every 21.6 um. The straps and stacks above M5 mattered little.
+In the west end and the channels the cells draw their current along one
+0.12 um M5 strap, which carried 10 to 13 mV, because its stacks stand up to
+a mesh pitch away or were moved out of a reserved band on M6.
+
+Two changes followed, each judged with the analyser on the same placement
+before any layout:
+
+============================================================  =====  =====  =====  ========  =====  =====
+Grid on the placement of record (mV)                          Spine  West   East   Channels  Tiles  SRAMs
+============================================================  =====  =====  =====  ========  =====  =====
+As built, VDD                                                 24.1   17.1   12.3   16.6      9.4    12.2
+Every second spine rail joined, VDD                           11.2   17.1   11.4   15.5      9.4    12.2
+Every rail joined, VDD                                        9.1    17.1   11.4   14.7      9.4    12.2
+Every second rail, straps outside the tiles 0.312 um, VDD     10.6   11.8   9.6    9.6       9.4    9.8
+The same, VSS                                                 10.6   11.9   9.7    8.2       6.5    9.5
+============================================================  =====  =====  =====  ========  =====  =====
+
+Joining every rail gains little over every second rail once the west end
+binds, and it would take an M4 track at every rail of the spine, so the
+spine keeps every second rail. The straps of the top that stand outside
+the tiles and the SRAMs widen from 0.12 to 0.312 um, a width of the kit's
+M5 width table, each away from its partner of the other net. The grid
+estimated 11.8 mV on VDD and 11.9 mV on VSS (1.70%) against 14.0 mV.
+
+The first layout with this grid widened every VDD strap to the west, on
+the assumption that VDD stands west of VSS in each pair. It stands east,
+and detailed routing left 74 markers, each a short between the two nets
+on M5. The straps now widen away from the partner that the script finds.
+The second layout routed to no marker, with setup at +12.4 ps (SS) and hold
+at +11.7 ps (FF) after the close stage, against +6.5 and +10.4 ps for the
+layout of record. The route stage's first call left 1,069 markers against
+460 for the layout of record, mostly M7 shorts over the bus bands next to
+the spine, and the second call cleared them.
+
+The sign-off command's static drop on that layout (commit 396f169 with
+this grid, ``--only power,ir,slack,electrical,drc``) read 1.57% on VSS but
+2.34% on VDD, 16.3 mV at ``clkbuf_leaf_4_clk`` (182.1, 86.94), in the
+bottom row of the spine near the middle of the die. Its placement put the
+adapter's cells there, and the estimate above had used the placement of
+record. The split on the new layout:
+
+=====================================================  ============
+VDD at (182.1, 86.94), mV                              Drop
+=====================================================  ============
+As built                                               16.3
+M1 near zero                                           6.2
+M2 to M4 and the vias V1 to V4 near zero               4.9
+M5 near zero                                           10.0
+M6 to M9 and the vias above M5 near zero               12.3
+=====================================================  ============
+
+The spot lies under a reserved M7 band, whose strap has no stack and
+loses its rail vias. With every second rail joined at each stacked strap,
+a rail there reached a via only 16.2 um further on. A stacked strap
+beside one without a stack now joins every rail, so that the rails across
+a band meet a via at both of its sides. On the new layout's placement this
+estimated 11.8 mV on VDD (the west end) and 10.7 mV on VSS, with the spine
+at 11.2 mV; joining every rail everywhere estimated the same 11.8 mV on
+VDD with 1,248 more rail-via shapes in the spine.
+
+That check had run without the tiles' power, since the tile's sign-off
+report was missing from its build folder, and the estimates had used its
+instance powers. The layout with the band rule, checked with the tile's
+report in place (``--only placement,routing,power,ir,slack,electrical``),
+gave the following.
+
+======================================  ============  ============
+Sign-off command, typical corner        VDD           VSS
+======================================  ============  ============
+Sign-off run 5, layout of record        3.44%         3.43%
+Rail vias, wide straps, band rule       2.01%         1.69%
+======================================  ============  ============
+
+The worst VDD spot is now 14.1 mV at ``clkbuf_leaf_47_clk`` (25.8,
+147.96), in the west end's row just below the halo of corner-turn bank 4,
+among the adapter's cells. The spine reads 10.3 mV, the channels 11.2 mV,
+the tiles 9.4 mV and the SRAMs 9.8 mV. Setting M1 near zero takes the spot
+to 4.7 mV: the top's straps there end short of the halo, so the rail at
+147.96 meets no via until the west channel's strap 14 um away. The share
+of 2.0% is missed by 0.1 mV and stays open. The two levels add to 2.24%
+(tile 0.23%), within the budget of 2.5%.

@@ -112,14 +112,19 @@ set stack_cut_pitch 0.156
 # Every M5 strap in the spine would wall off the buses: its stack up to the
 # M8 pair fills the M6 tracks under the pair, and its rail vias take an M4
 # track at every rail. In the spine the stacks keep their middle cuts, and
-# each strap joins one rail in spine_rail_period.
+# each strap joins one rail in spine_rail_period. Every fourth rail left
+# the spine's cells at 24 mV, mostly in the single cuts of the rail vias.
 set spine_stack_height 0.30
+set spine_rail_period  2
 
 # The bus bands over the tile rows along the spine, and the height of the
 # stacks there
 set bus_band_depth   20.0
 set bus_stack_height 0.30
-set spine_rail_period  4
+
+# M5 straps of the top outside the tiles and the SRAMs, in the channels,
+# the ends and across the spine
+set end_strap_width  0.312
 
 # ---------------------------------------------------------------------------
 # Chip routes on M7

@@ -161,13 +161,23 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
     # are counted over the whole spine, and only stacked straps are counted,
     # because the bands repeat at four strap pitches and would otherwise
     # leave every fourth rail fed only from the ends of the spine.
+    # A stacked strap next to one without a stack keeps every rail, since
+    # its rails would otherwise reach a via only a band's width further on.
     set levels [lsort -integer -unique [lmap entry [concat {*}[dict values $rails]] {lindex $entry 0}]]
+    set columns [lsort -integer [dict keys $rails]]
     set strap 0
-    foreach x [lsort -integer [dict keys $rails]] {
+    foreach x $columns {
         set keep [dict exists $stacked $x]
+        set every_rail 0
+        set index [lsearch -exact -integer $columns $x]
+        foreach neighbour [lrange $columns [expr {max(0, $index - 1)}] [expr {$index + 1}]] {
+            if {$neighbour != $x && ![dict exists $stacked $neighbour]} {
+                set every_rail 1
+            }
+        }
         foreach entry [dict get $rails $x] {
             lassign $entry y sbox
-            if {!$keep || ([lsearch -exact -integer $levels $y] - $strap) % $spine_rail_period} {
+            if {!$keep || (!$every_rail && ([lsearch -exact -integer $levels $y] - $strap) % $spine_rail_period)} {
                 odb::dbSBox_destroy $sbox
                 incr removed
             }
@@ -721,7 +731,77 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
         }
     }
 }
-puts "pdn: $jogged stacks moved out of the bands on M6, $kept_out found no room on either side"
+# ---------------------------------------------------------------------------
+# Wider straps in the channels and the ends
+# ---------------------------------------------------------------------------
+
+# Outside the tiles, the cells of a channel or an end reach the mesh over
+# one 0.12 um M5 strap, whose stacks may stand a mesh pitch away or be moved
+# out of a reserved band; there the strap carried 10 to 13 mV of drop. Each
+# such strap widens away from its partner of the other net.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box  [$inst getBBox]
+        set halo [expr {[[$inst getMaster] getName] eq $tile_cell ? $tile_halo_x : $macro_halo_x}]
+        set edge [expr {round(($halo + 0.3) * $dbu)}]
+        lappend macro_boxes [list [expr {[$box xMin] - $edge}] [$box yMin] [expr {[$box xMax] + $edge}] [$box yMax]]
+    }
+}
+
+set strap_dbu [expr {round($strap_width * $dbu)}]
+set pair_dbu  [expr {round(($strap_width + $strap_spacing) * $dbu)}]
+set straps {}
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M5" || [$sbox getDX] != $strap_dbu} {
+                continue
+            }
+            set over 0
+            foreach box $macro_boxes {
+                lassign $box x0 y0 x1 y1
+                if {[$sbox xMax] > $x0 && [$sbox xMin] < $x1 && [$sbox yMax] > $y0 && [$sbox yMin] < $y1} {
+                    set over 1
+                    break
+                }
+            }
+            if {!$over} {
+                lappend straps [list $name $swire $sbox [$sbox xMin] [$sbox yMin] [$sbox yMax]]
+            }
+        }
+    }
+}
+
+# The partner stands one strap pitch of the pair away, on either side
+set extra [expr {round(($end_strap_width - $strap_width) * $dbu)}]
+set sides {}
+foreach strap $straps {
+    lassign $strap name swire sbox x y0 y1
+    foreach other $straps {
+        lassign $other other_name - - other_x other_y0 other_y1
+        if {$other_name ne $name && abs($other_x - $x) == $pair_dbu && $other_y0 < $y1 && $other_y1 > $y0} {
+            lappend sides [list $swire $sbox [expr {$other_x < $x ? 1 : -1}]]
+            break
+        }
+    }
+}
+set m5 [[[ord::get_db] getTech] findLayer M5]
+foreach entry $sides {
+    lassign $entry swire sbox side
+    set x0 [$sbox xMin]
+    set x1 [$sbox xMax]
+    if {$side > 0} {
+        incr x1 $extra
+    } else {
+        incr x0 -$extra
+    }
+    set y0 [$sbox yMin]
+    set y1 [$sbox yMax]
+    odb::dbSBox_destroy $sbox
+    odb::dbSBox_create $swire $m5 $x0 $y0 $x1 $y1 STRIPE
+}
+puts "pdn: [llength $sides] of [llength $straps] M5 straps in the channels and the ends widened to $end_strap_width um"
 
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
