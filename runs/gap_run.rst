@@ -17,8 +17,9 @@ run.
 The target runs the bench's gap-free ``workload`` test and its ``gaps``
 test on each seed, once on the RTL and once on the final netlist of the
 top with the final netlist of the tile and the SRAM model. Every accepted
-output beat is written to a dump (``+dump=FILE``), and the script
-``scripts/gap_run.py`` compares each gap run's dump bit for bit with the
+output beat is printed to the log (``+dump``), since the sign-off
+command's design check refuses a bench that writes files, and the script
+``scripts/gap_run.py`` keeps the beats as a dump and compares each gap run's dump bit for bit with the
 gap-free dump of the same design. The bench counts a single-cycle gap
 where one random gap cycle has ``in_valid`` high on either side, and it
 counts the gaps by the mode of the segment being fed.

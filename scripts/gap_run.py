@@ -21,6 +21,7 @@ BEATS        = 128
 MAX_JOBS     = 4
 SHOWN_FAULTS = 5
 
+BEAT    = re.compile(r"^out_beat ([0-9a-fA-FxXzZ]+)$")
 SUMMARY = re.compile(r"^test (\w+): (\d+) output beats compared, (\d+) mismatches, (\d+) cycles")
 CASE    = re.compile(r"^case workload: (\d+) input beats, (\d+) output beats")
 GAPS    = re.compile(r"^in_valid gaps: (\d+) in (\d+) cycles")
@@ -78,7 +79,7 @@ def simulate(design, command, test, seed, work):
     log = work / f"{stem}.log"
     dump = work / f"{stem}.hex"
     dump.unlink(missing_ok=True)
-    plusargs = f"+test={test} {PERIOD} +dump={dump}" + (f" +seed={seed}" if seed is not None else "")
+    plusargs = f"+test={test} {PERIOD} +dump" + (f" +seed={seed}" if seed is not None else "")
     line = f"{command} {plusargs}"
     (work / f"{stem}.cmd").write_text(line + "\n", encoding="ascii")
 
@@ -96,7 +97,11 @@ def simulate(design, command, test, seed, work):
         return result
     result["seconds"] = round(time.monotonic() - start)
 
+    # The bench prints its output beats, and the script keeps them as a dump
     lines = log.read_text(encoding="ascii", errors="replace").splitlines()
+    beats = [match.group(1).lower() for text in lines if (match := BEAT.match(text.strip()))]
+    if beats:
+        dump.write_text("\n".join(beats) + "\n", encoding="ascii")
     for text in lines:
         if match := SUMMARY.match(text):
             if match.group(1) == test:

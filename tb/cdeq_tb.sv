@@ -79,8 +79,7 @@ module cdeq_tb;
   real   cfg_period_ns;
   real   reset_ns;
   bit    setup_done;
-  string dump_path;
-  int    dump_fd;
+  bit    dump_on;
 
   // two cases side by side, the second one only for the core reset runs
   logic [191:0] in_mem       [IN_DEPTH];
@@ -207,10 +206,6 @@ module cdeq_tb;
   task automatic finish_run();
     if (!finishing) begin
       finishing = 1'b1;
-      if (dump_fd != 0) begin
-        $fclose(dump_fd);
-        dump_fd = 0;
-      end
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -457,7 +452,6 @@ module cdeq_tb;
 
     errors = 0;
     finishing = 1'b0;
-    dump_fd = 0;
     cfg_loaded = 0;
     overlap = 12;
     for (int s = 0; s < SLOTS; s++) begin
@@ -843,8 +837,8 @@ module cdeq_tb;
     end
 
     // output beats
-    if (out_fire && dump_fd != 0) begin
-      $fdisplay(dump_fd, "%h", data_now);
+    if (out_fire && dump_on) begin
+      $display("out_beat %h", data_now);
     end
     if (out_fire) begin
       if (out_index >= out_count[out_slot]) begin
@@ -1487,14 +1481,8 @@ module cdeq_tb;
     $display("test %s, seed %0d, clk period %0.3f ns, cfg_clk period %0.3f ns", test_name, seed, period_ns,
              cfg_period_ns);
 
-    // output dump
-    if ($value$plusargs("dump=%s", dump_path)) begin
-      dump_fd = $fopen(dump_path, "w");
-      if (dump_fd == 0) begin
-        fail($sformatf("cannot write the output dump %s", dump_path));
-        finish_run();
-      end
-    end
+    // output beats printed for a bit-for-bit comparison
+    dump_on = $test$plusargs("dump");
 
     case (test_name)
       "core_reset", "short_reset", "reacquire": begin
