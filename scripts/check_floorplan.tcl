@@ -734,18 +734,19 @@ foreach inst [concat $flops $gates] {
 report scan.enable "[expr {[llength $flops] + [llength $gates] - [llength $wrong]}] of [expr {[llength $flops] + [llength $gates]}] SE on scan_en" \
     "flip-flops and clock gates" [verdict [expr {![llength $wrong]}]] $wrong
 
-# A scan input still tied off means that the chains are not stitched yet.
+# A scan input still tied off, or looped back from its own flip-flop as
+# the top places them, means that the chains are not stitched yet.
 set tied 0
 foreach inst $flops {
     set source [lindex [source_of [[$inst findITerm SI] getNet]] 0]
-    if {[regexp {/(L|H)$} $source] || $source in {open undriven}} {
+    if {[regexp {/(L|H)$} $source] || $source in {open undriven} || $source eq "[$inst getName]/QN"} {
         incr tied
     }
 }
 
 if {$tied == [llength $flops]} {
     report scan.chains "chains not stitched" "stitched chains" NOTE \
-        [list "$tied scan inputs tied off"]
+        [list "$tied scan inputs tied off or looped to their own flip-flop"]
 } else {
     if {$level eq "tile"} {
         set chain_ports {0 1 2 3}

@@ -18,15 +18,21 @@ proc name_of {object} {
     string map {\\ {}} [get_full_name $object]
 }
 
-# Cells on the data path, the launching register included
+# Cells on the data path, the launching register included. The path's
+# pins run from the endpoint back through the launch clock tree, so the
+# count stops at the start point.
 proc stages {end} {
+    set start [$end startpoint]
     set count 0
     foreach pin [[$end path] pins] {
         if {[get_property $pin direction] eq "output"} {
             incr count
         }
+        if {$pin eq $start} {
+            return $count
+        }
     }
-    return $count
+    error "the path to [name_of [$end pin]] does not hold its start point"
 }
 
 # ---------------------------------------------------------------------------
