@@ -6,57 +6,199 @@
 Fortepiano-CDEQ integration notes
 ==================================
 
-1 Hand-off views
+1 The macro
+===========
+
+``cdeq_top`` is a hard macro of 369.36 x 184.68 um in the ASAP7 kit, clocked
+at 1.125 GHz. It holds eight instances of the hardened tile ``cdeq_tile``
+(75.114 x 85.860 um) in two rows about a horizontal spine, eight SRAMs of
+the kit's ``fakeregfile_128x64`` in the west end and four in the east end.
+The behaviour at the ports is specified in *Fortepiano-CDEQ interface*.
+These notes give what the chip needs to place, route, time and supply the
+macro.
+
+2 Pins
+======
+
+Every signal pin lies on one edge, on one layer per edge, as the following
+table gives from the hand-off abstract.
+
+=====  =====  ====  =====================================================
+Edge   Layer  Pins  Ports
+=====  =====  ====  =====================================================
+west   M4     194   ``in_valid``, ``in_data[191:0]``, ``in_ready``
+east   M6     130   ``out_valid``, ``out_data[127:0]``, ``out_ready``
+south  M5     38    ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``,
+                    ``cfg_valid``, ``cfg_data[31:0]``, ``cfg_ready``
+north  M7     25    ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
+=====  =====  ====  =====================================================
+
+``clk`` stands near the middle of the south edge. The scan pins on the
+north edge stand above the tiles whose chains they serve.
+
+3 Clocks
+========
+
+``clk`` has a period of 0.888 ns and ``cfg_clk`` of 2.0 ns, and the two are
+asynchronous. The macro builds its own trees. The top's registers and the
+SRAM clock pins are balanced to the tiles' registers, so the chip sees one
+insertion delay for each clock, given in the following table from the flat
+timing of both levels (``make skew``, release 1.0).
+
+===========  ======  ==============  =====  ===========
+Clock        Corner  Insertion, ps   Mean   Spread, ps
+===========  ======  ==============  =====  ===========
+``clk``      SS      460.5 to 544.2  511.9  83.6
+``clk``      FF      261.0 to 314.8  287.0  53.8
+``cfg_clk``  SS      129.8 to 134.2  132.0  4.5
+===========  ======  ==============  =====  ===========
+
+The Liberty models carry these delays in their arcs, so the chip's tree
+balances to the ``clk`` and ``cfg_clk`` pins themselves.
+
+4 Port budgets
+==============
+
+The input and output budgets are those of *Fortepiano-CDEQ interface*,
+section 1, at an external driver of BUFx2_ASAP7_75t_R and loads of 5 fF, or
+10 fF on the symbol port. They count from the clock arrival at one register
+of the top, the one nearest the mean arrival of the top's own registers:
+in release 1.0 ``u_reorder.g_early[3].word_q[24]`` for ``clk`` and
+``u_cfg_rx.g_word[6].header`` for ``cfg_clk``. The final layout stage
+writes these names to ``build/cdeq_top/port_reference.txt``, and they move
+with the layout. The chip's own
+registers at these ports must meet the budgets against the same arrival.
+In mode ``func`` the scan and reset ports are budgeted at 0.444 ns.
+
+5 Resets
+========
+
+``rst_n`` and ``cfg_rst_n`` are asynchronous and active low, and each is
+synchronized inside in its own domain. Their minimum widths and the rules
+on their order are listed in the following table.
+
+==============  =============================  =====================================
+Reset           Minimum width                  Order
+==============  =============================  =====================================
+``rst_n``       6 ``cfg_clk`` cycles (12 ns)   free; may be asserted alone, in
+                                               traffic
+``cfg_rst_n``   2 ``cfg_clk`` cycles (4 ns)    free; may be asserted alone, in
+                                               traffic
+==============  =============================  =====================================
+
+Both clocks must run while a reset is low. At power-up both resets are
+held low together and may be released in either order. ``cfg_ready`` rises
+within 16 ``cfg_clk`` cycles of the later release, and a configuration
+packet may start in the first cycle in which it is high. A shorter
+``rst_n`` pulse can let a packet be accepted and then cleared without
+indication (*Fortepiano-CDEQ interface*, section 3).
+
+6 Modes and scan
 ================
 
-``make handoff`` builds the views of both levels from a clean checkout into
-``build/handoff/``. The views are listed in the following table.
+In mode ``func`` ``scan_en`` is held low. In mode ``shift`` both clocks run
+at 10 ns with ``scan_en`` high. There are 12 chains, listed in the
+following table. SDFH flip-flops have only an inverted output, so a chain
+inverts its data once for every flip-flop. The order of each chain is
+written to ``build/cdeq_top/scan_chains.txt`` and
+``build/cdeq_tile/scan_chains.txt``.
 
-==================  ======================================================
-View                Content
-==================  ======================================================
-GDS                 ``cdeq_top.gds``, with the tile's layout beneath it
-LEF                 ``cdeq_top.lef`` abstract, pins and obstructions to M7
-Liberty             ``cdeq_top_ss.lib``, ``cdeq_top_tt.lib``,
-                    ``cdeq_top_ff.lib``, one corner per characterization
-Netlist             ``cdeq_top.v`` and ``cdeq_tile.v``
-SPEF                the tile's per corner; the top's in ``build/cdeq_top``
-SDC                 ``cdeq_top.func.sdc`` and ``cdeq_top.shift.sdc``
-==================  ======================================================
+=======  ===========  ==================================================
+Chain    Clock        Content
+=======  ===========  ==================================================
+0 to 7   ``clk``      the four chains of tile 0 to 7 in series, 2,744
+                      flip-flops each
+8 to 10  ``clk``      the top's own ``clk`` flip-flops, 1,754, 1,754 and
+                      1,752
+11       ``cfg_clk``  the top's own 194 ``cfg_clk`` flip-flops
+=======  ===========  ==================================================
 
-The SRAM is the kit's ``fakeregfile_128x64``, which has a single typical
-timing view and no layout. Every figure that rests on it is an estimate.
+``scan_out`` is driven by the last flip-flop of each chain, also in mode
+``func``. Chains 10 and 11 end on flip-flops without reset, so
+``scan_out[11:10]`` is unknown after reset until the first shift, and the
+chip must not use ``scan_out`` outside mode ``shift``.
 
-2 Placement and routing
-=======================
+The clock gates are ICG cells with SE tied to ``scan_en``. With ``scan_en``
+held at 1, OpenSTA disables their CLK to GCLK arc and times no register
+behind them, so the hand-off read-back holds SE at 0 when it times mode
+``shift`` (``runs/handoff.rst``). The Liberty models are written in mode
+``func`` alone.
 
-The macro is a 369.36 x 184.68 um rectangle. Samples enter on the west edge,
-symbols leave on the east edge, and configuration, clocks and resets sit on
-the south edge, with ``clk`` near the middle. Scan ports are on the north
-edge. The macro routes signals on M1 to M7 and leaves one third of the M7
-tracks free in 17 evenly spaced vertical bands, for chip routes across the
-block. M8 and M9 carry the supply mesh, and the chip's grid connects to the
-M9 straps.
+7 Supply and static drop
+========================
 
-The static IR-drop budget of 2.5% per rail is shared as 0.5% in the tile
-and 2.0% at the top, computed at the typical corner, with each SRAM at the
-power of its typical view. The M9 straps stand every 10.8 um. The top's
-share is not met yet: the standard cells of the spine read 3.44%
-(``runs/top_signoff.rst``). The chip's own drop comes on top of the
-macro's.
+VDD and VSS are pins on the M9 straps, 1.6 um wide at a pitch of 10.8 um,
+and the chip's grid connects to them from above. The macro draws
+204.9 mW in the workload run at the typical corner, 128 mW of it in the
+eight tiles, and each SRAM counts with the power of its typical view, so
+the figure is an estimate.
 
-3 Clocks, resets and timing
+The static-drop budget of 2.5% on each rail is shared as 0.5% in the tile
+and 2.0% at the top, computed at the typical corner at 0.70 V with the
+workload's power, and fed from the M9 pins. In release 1.0 the tile reads
+0.23% and the top 2.01% on VDD (14.1 mV) and 1.69% on VSS, so the two
+levels add to 2.24%. The top misses its share by 0.1 mV, at the west end's
+cells next to an SRAM (``runs/top_ir.rst``). The chip's own drop
+from its bumps to the M9 pins comes on top of this budget.
+
+8 Reserved M7 tracks
+====================
+
+The macro routes signals on M1 to M7 and keeps one third of the M7 tracks
+free for chip routes across it, in 17 vertical bands of 113 tracks at a
+pitch of 21.6 um. No shape of the top, signal or supply, lies on M7 in a
+band, and the abstract leaves all 1,921 band tracks open
+(``runs/handoff.rst``). The rest of M7, M8 and M9 are obstructions, except
+the supply pins on M9.
+
+9 Timing models and corners
 ===========================
 
-``clk`` runs at 1.125 GHz and ``cfg_clk`` at 500 MHz, asynchronous to each
-other. ``rst_n`` and ``cfg_rst_n`` are asynchronous and each is synchronized
-inside. The port budgets are those of the interface description, section 1,
-counted from the mean clock arrival at the port registers. The Liberty views
-are characterized from constraints without a driving cell on the clock,
-which would otherwise add about 25 ps to every arc.
+The Liberty models are written from the final layout and its parasitics,
+one corner in a session of its own, from constraints without the driving
+cell on the inputs, which would otherwise add about 25 ps to every arc.
+The corners are listed in the following table.
 
-4 Streams
-=========
+======  ========  ===========  ==========================================
+Corner  Voltage   Temperature  Use
+======  ========  ===========  ==========================================
+SS      0.63 V    100 C        setup, with 5% OCV and 25 ps uncertainty
+TT      0.70 V    25 C         power and static drop
+FF      0.77 V    0 C          hold, with 5% OCV and 10 ps uncertainty
+======  ========  ===========  ==========================================
+
+The kit has one set of extraction rules, so the SPEF files of the three
+corners hold the same parasitics. The SRAM has a typical Liberty view
+alone, derated by 10% each way, so every figure on a path through an SRAM
+is an estimate at SS and FF.
+
+10 Hand-off views
+=================
+
+``make handoff`` copies the views of both levels into ``build/handoff/``
+and reads each one back once in the open tool that consumes it: the
+netlists, parasitics, constraints and Liberty in OpenSTA at each corner,
+the abstracts in OpenROAD and the GDS in KLayout. The views are listed in
+the following table.
+
+=========  ==========================================  ==========================================
+View       Top                                         Tile
+=========  ==========================================  ==========================================
+GDS        ``cdeq_top.gds``, tiles merged              ``cdeq_tile.gds``
+LEF        ``cdeq_top.lef``                            ``cdeq_tile.lef``
+Netlist    ``cdeq_top.v``                              ``cdeq_tile.v``
+SPEF       ``cdeq_top_{ss,tt,ff}.spef``                ``cdeq_tile_{ss,tt,ff}.spef``
+SDC        ``cdeq_top.func.sdc``, ``.shift.sdc``       ``cdeq_tile.func.sdc``, ``.shift.sdc``
+Liberty    ``cdeq_top_{ss,tt,ff}.lib``                 ``cdeq_tile_{ss,tt,ff}.lib``
+=========  ==========================================  ==========================================
+
+The kit ships no layout for ``fakeregfile_128x64``, so its cell in the top
+GDS is empty. The chip's merge must supply the memory's layout under that
+cell name. Until it does, the twelve memories are holes in the GDS, and no
+DRC or LVS of the macro with its memories is possible.
+
+11 Streams
+==========
 
 A segment leaves the block only once the next segment's 128 input beats
 have been taken, because the block processes one segment while it loads the
@@ -64,15 +206,30 @@ next. A sender that ends a stream appends one segment of padding, or enough
 beats to drain the last segment.
 
 The block holds every value while ``in_valid`` is low, so the sender may
-pause at any beat. A configuration change that must land on a known segment
-is sent while the stream is parked within that segment's load.
+pause at any beat. Output is bit-identical with and without such gaps
+(``runs/gap_run.rst``). A configuration change that must land on a known
+segment is sent while the stream is parked within that segment's load.
 
-5 Test
-======
+12 Known weaknesses
+===================
 
-In mode ``shift`` both clocks run at 10 ns with ``scan_en`` high. There are
-12 chains. Chain t (0 to 7) passes through the four chains of tile t in
-series, chains 8 to 10 are the top's own ``clk`` chains and chain 11 its
-``cfg_clk`` chain. SDFH flip-flops have only an inverted output, so a chain
-inverts its data once for every flip-flop. The chain order is written to
-``build/cdeq_top/scan_chains.txt`` and ``build/cdeq_tile/scan_chains.txt``.
+The weaknesses that concern the chip are listed in the following table.
+
+======================================  ==============================================
+Weakness                                Effect on the chip
+======================================  ==============================================
+Top static drop 2.01% on VDD against    the two levels stay within 2.5%; the chip
+its share of 2.0%                       budgets its own drop to the M9 pins
+Die 68,214 um2 against the goal of      the chip's floorplan reserves the larger
+65,000 um2                              outline (``runs/top_outline.rst``)
+SRAM with a typical view alone and no   SS and FF figures through an SRAM, and power,
+layout                                  are estimates; the memory layout must be
+                                        merged by the chip
+``scan_out[11:10]`` unknown after       ``scan_out`` is used in mode ``shift`` only
+reset
+Shift mode untimed by OpenSTA with      the chip's shift timing holds the ICG SE pins
+``scan_en`` at 1                        at 0, as the read-back does
+Static drop computed with each macro's  a real tile draws its current along its
+current at the middle of its pin        straps, which the stacks at the M8 pitch feed
+shapes
+======================================  ==============================================

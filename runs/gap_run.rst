@@ -24,28 +24,24 @@ gap-free dump of the same design. The bench counts a single-cycle gap
 where one random gap cycle has ``in_valid`` high on either side, and it
 counts the gaps by the mode of the segment being fed.
 
-The run was made on commit b93b5de with
-``make gap-run CPUS=8-11 GAP_JOBS=4 GAP_SEEDS='1 2 3'``. The netlists are
-the final netlists of the layout built from this commit. Its design,
-constraint and flow files are those of the layout of record (tile
-523de95, top 360f991) and have not changed since. The simulator ran each
-netlist from unknown register values with the cells' timing off.
-
-Results
-=======
-
-The run gave GAP_RUN PASS in 3 min 7 s::
+The target is one of the own checks, so ``make signoff`` ran it on
+release 1.0 (commit 44723b1), on the final netlists that the same run had
+just built, with seeds 1 and 2. The simulator ran each netlist from
+unknown register values with the cells' timing off. It gave GAP_RUN PASS::
 
     design      seed  gaps  gap cycles  single  beats  mismatches  time s  verdict
-    rtl         none     0           0       0   1920           0       2  PASS
+    rtl         none     0           0       0   1920           0       1  PASS
     rtl            1    57         515      30   1920           0       1  PASS
-    rtl            2    58         715      23   1920           0       2  PASS
-    rtl            3    59        1046      27   1920           0       3  PASS
-    netlist     none     0           0       0   1920           0     177  PASS
-    netlist        1    57         515      30   1920           0     180  PASS
-    netlist        2    58         715      23   1920           0     180  PASS
-    netlist        3    59        1046      27   1920           0     183  PASS
+    rtl            2    58         715      23   1920           0       1  PASS
+    netlist     none     0           0       0   1920           0     148  PASS
+    netlist        1    57         515      30   1920           0     150  PASS
+    netlist        2    58         715      23   1920           0     148  PASS
     GAP_RUN PASS
+
+An earlier run on commit b93b5de, on the netlists of the layout of record
+before the release (tile 523de95, top 360f991), used seeds 1 to 3 and
+gave the same figures for seeds 1 and 2, and for seed 3 the ones in the
+table below.
 
 The rows without a seed are the gap-free runs, compared by the bench with
 the expected output of the case. The other rows compare with the gap-free
@@ -62,7 +58,8 @@ none  0     0           0            0            0           2,908   1,920     
 3     59    1,046       27           22           35          3,973   1,920        0
 ====  ====  ==========  ===========  ===========  ==========  ======  ===========  ==========
 
-All eight dumps are the same file, and it equals the case's ``out.hex``.
+In both runs every dump is the same file, and it equals the case's
+``out.hex``.
 Each gap run lists output segments 0 to 6 as CMA and 7 to 14 as DD, and
 the bench's slicer power falls from 180.917 to 33.523 in CMA and to
 14.891 in DD, as in the gap-free run. On seed 1 the 30 single-cycle gaps

@@ -14,16 +14,18 @@ it. OpenSTA reads the netlists, parasitics, constraints and timing models,
 OpenROAD reads the abstracts and KLayout the GDS. The summary is
 ``build/handoff/readback.txt`` and the logs are in ``build/handoff/readback``.
 
-The views came from the layouts in ``build/``, which make built from the
-committed flow. Design, constraint and flow files were last changed in
-commit df4ad14, and HEAD was 71c3838 when the run was made. Before the run,
-all 21 content stamps of both levels were recomputed and matched, and
-``make -n`` with the stamps held showed only copies and reads, so no layout
-stage was rebuilt. The run was ``make handoff CPUS=12-14`` with two reads at
-a time and took 6 min 38 s. It ended with::
+The record is of release 1.0 (commit 44723b1). ``make handoff`` ran in
+the clean clone of the release right after ``make signoff``, on the layouts
+that the same run had built, with ``THREADS=8 CPUS=0-7 HANDOFF_JOBS=4``,
+and rebuilt no layout stage. It ended with::
 
     22 views read, 0 faults
     HANDOFF_READBACK PASS
+
+An earlier run on the layout of record before the release (commit
+71c3838, with two reads at a time, 6 min 38 s) also passed. Its figures
+differed only where the release's grid and placement changed the top, and
+the breakdown of drivers without loads below is from that run.
 
 Views and figures
 =================
@@ -35,20 +37,20 @@ with the clocks propagated through the layout's tree.
 View                        Read by   Figures
 ==========================  ========  =====================================================
 cdeq_top.gds                KLayout   top cell ``cdeq_top``, box 369.360 x 184.680 um as in
-                                      the LEF, 278 cells, 48 layers, ``cdeq_tile`` placed 8
+                                      the LEF, 280 cells, 48 layers, ``cdeq_tile`` placed 8
                                       times, ``fakeregfile_128x64`` placed 12 times and
                                       empty
 cdeq_top.lef                OpenROAD  369.360 x 184.680 um, 387 signal pins (west 194 on
                                       M4, east 130 on M6, south 38 on M5, north 25 on M7),
                                       VDD and VSS on M9 alone
-cdeq_top.v                  OpenSTA   248,225 instances, 209,180 of them tap and fill
-                                      cells, 43,420 nets, 387 ports
-cdeq_top_{ss,tt,ff}.spef    OpenSTA   43,236 nets each, no driver with loads unannotated,
-                                      248 drivers without loads
-cdeq_top.func.sdc           OpenSTA   setup +7.2 / +123.6 / +175.4 ps and hold +29.3 /
-                                      +17.2 / +11.0 ps at SS / TT / FF, 16,362 checks, no
+cdeq_top.v                  OpenSTA   242,611 instances, 200,822 of them tap and fill
+                                      cells, 46,136 nets, 387 ports
+cdeq_top_{ss,tt,ff}.spef    OpenSTA   45,953 nets each, no driver with loads unannotated,
+                                      277 drivers without loads
+cdeq_top.func.sdc           OpenSTA   setup +4.2 / +158.6 / +228.2 ps and hold +30.9 /
+                                      +19.9 / +10.5 ps at SS / TT / FF, 16,362 checks, no
                                       unconstrained endpoint
-cdeq_top.shift.sdc          OpenSTA   setup +611.2 ps and hold +29.3 ps at SS, 16,362
+cdeq_top.shift.sdc          OpenSTA   setup +581.7 ps and hold +30.9 ps at SS, 16,362
                                       checks, no unconstrained endpoint
 cdeq_top_{ss,tt,ff}.lib     OpenSTA   cell ``cdeq_top``, 389 pins (2 supply), 1,504 arcs in
                                       752 sets at each corner
@@ -84,11 +86,11 @@ wire on it would come within minimum spacing of an obstruction or pin. It
 places the bands as the floorplan did, from the settings' pitch and share::
 
     figure top_m7_tracks 5771
-    figure top_m7_free_of_obstruction 1971 (34.2%)
-    figure top_m7_free_of_obstruction_and_pins 1971 (34.2%)
+    figure top_m7_free_of_obstruction 1974 (34.2%)
+    figure top_m7_free_of_obstruction_and_pins 1974 (34.2%)
     figure top_m7_reserved_open 1921 of 1921 in 17 bands
 
-All 1,921 reserved tracks (17 bands of 113) are open, and 50 more outside
+All 1,921 reserved tracks (17 bands of 113) are open, and 53 more outside
 the bands are free as well.
 
 Parasitics and open drivers
@@ -98,7 +100,9 @@ The kit has one set of extraction rules, so the SS, TT and FF files of a
 level are one extraction under three names. Their checksums are equal, and
 only the cell libraries differ between the corner sessions. OpenSTA lists
 drivers whose nets have no parasitics. None of them drives a load, so the
-extractor wrote no net for them, and the read counts them apart.
+extractor wrote no net for them, and the read counts them apart. The
+release's top has 277 of them, which were not listed one by one. The
+earlier run's 248 are given in the following table.
 
 =================================================  ====  ===
 Unannotated driver without a load                  Tile  Top
@@ -127,7 +131,7 @@ gives the checks with and without that hold.
 Level  Clock gates  Checks with SE held 0  With scan_en alone
 =====  ===========  =====================  =================
 tile   17           5,505                  0
-top    90           16,362                 466
+top    90           16,362                 469
 =====  ===========  =====================  =================
 
 A chip team that times shift mode in OpenSTA will need the same step.

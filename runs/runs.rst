@@ -49,6 +49,9 @@ Top, layout of record           top    close         +6.5     0       +10.4    2
 Top sign-off, run 5             top    sign-off      +8.3     0       +10.9               0                  ``top_signoff.rst``
 Rail vias and wide straps       top    close         +9.4     0       +10.1    0          74                 ``top_ir.rst``
 The same, straps widened apart  top    close         +12.4    0       +11.7    0          0                  ``top_ir.rst``
+Band rule, ``--only`` check     top    sign-off      +9.4     0       +7.3                0      5,353       ``top_ir.rst``
+Release 1.0, tile sign-off      tile   sign-off      +31.5    0       +8.75    0          0      4,153       ``release.rst``
+Release 1.0, top sign-off       top    sign-off      +9.4     0       +7.3     0          0      5,353       ``release.rst``
 ==============================  =====  ============  ======  =======  =======  =========  =====  ==========  ========================
 
 The overflow of the placed top is that of a trial global route. The bench

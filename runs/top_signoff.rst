@@ -297,3 +297,12 @@ block view counts from, which the top's final stage names in
 ``port_reference.txt``: the port path from ``in_valid`` that read -4.7 ps
 in run 3 reads +34.2 ps, and a false path planted on one ``run`` copy
 fails the check.
+
+Release 1.0
+===========
+
+The sixth whole run was that of release 1.0 (commit 44723b1), within
+``make signoff`` from a clean checkout, on the grid with the rail vias and
+wide straps of ``top_ir.rst``. It gave SIGNOFF OPEN with 28 checks passed,
+open the static drop (2.01% on VDD, 14.1 mV) and the die-area goal. Its
+figures are in ``release.rst``.

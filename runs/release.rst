@@ -1,0 +1,119 @@
+.. ==========================================================================
+.. release.rst : the make signoff run of release 1.0
+.. ==========================================================================
+
+==============================
+Run record: release 1.0
+==============================
+
+Release 1.0 is commit 44723b1. Its layout differs from the layout of
+record before it (commit 360f991) only in the top's supply grid of
+``top_ir.rst``: the spine's straps join every second rail, and every rail
+beside a band's strap, and the top's straps outside the tiles and SRAMs
+are 0.312 um wide. The tile is unchanged.
+
+The run
+=======
+
+The commit was cloned afresh, with ``build`` a link to an empty cache
+folder, and ``make signoff THREADS=8 CPUS=0-7`` was run in it. It rebuilt
+both levels from synthesis to GDS and their views, ran the sign-off
+command on the tile and then on the top, and ran ``make own-checks``. The
+layouts came out as those of the runs before it at 8 threads: the tile's
+final DEF has the sha256 112376fc as since commit 0412c84, and the top's
+routed DEF (dc851f0b) equals that of the layout checked in ``top_ir.rst``.
+``make handoff`` and ``make own-faults`` followed in the same clone.
+
+Sign-off verdicts
+=================
+
+The sign-off command ended as follows on the two levels::
+
+    SIGNOFF PASS cdeq_tile: 27 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, goals, faults
+
+    SIGNOFF OPEN cdeq_top (not signed off): 28 passed; open: ir, goals;
+    not applicable: frozen, antenna, rebuilt, faults
+
+The main figures are listed in the following table, from ``report.json``
+of each run.
+
+==============================  ==================  ========================
+Figure                          Tile                Top
+==============================  ==================  ========================
+Setup slack, SS, ``func``       +31.5 ps            +9.4 ps
+Hold slack, FF                  +8.75 ps            +7.3 ps
+Static drop, VDD                0.23% (1.6 mV)      2.01% (14.1 mV), open
+Power, workload at TT           16.0 mW             204.9 mW (tiles 128 mW)
+Clock skew at the port regs.    14.8 ps             83.7 ps
+Router markers                  0                   0
+DRC deck, judged rules          no violation        no violation
+LVS                             pass                pass
+Coverage, lines and branches    100% and 100%       99.5% and 98.9%
+Mutants, all and control        93.3% and 100%      93.3% and 95%
+Cells, synthesis                25,330              20,563
+Cell area                       4,153 um2           5,353 um2
+Die area                        6,449 um2           68,213 um2, open
+Wire length                     152,622 um          759,749 um
+Run time                        about 20 min        about 55 min
+==============================  ==================  ========================
+
+The tile's control mutants stand at 100% with its own bench and at 80% by
+the top bench alone, which is what a release counts. The top's open items
+are its static drop on VDD, which misses the share
+of 2.0% by 0.1 mV at the west end's cells below an SRAM (``top_ir.rst``),
+and its die-area goal (``top_outline.rst``). Both stand in
+``signoff/pending``. The record check passed on both levels against the
+figures in ``signoff.csv``, which the ``--only`` run of ``top_ir.rst`` had
+renewed for the top's new layout.
+
+Own checks
+==========
+
+``make own-checks`` ran every check of the project, as listed in the
+following table.
+
+=====================  =======  ==================================================
+Check                  Verdict  Figures
+=====================  =======  ==================================================
+check-floorplan-tile   PASS     58.0% at the start, pins, layers, scan, SLVT 18.9%
+check-floorplan-top    FAIL     41.2% at the start against 53% (open); scan chains
+                                misread, see below; SLVT not reached
+scan-flush-tile        PASS     4 chains of 686
+scan-flush-top         PASS     12 chains: 8 of 2,744, 1,754, 1,754, 1,752, 194
+reset-x                PASS     RTL and netlists, 256 beats, no unknown output
+flat-timing            PASS     SS and FF, ``flat_timing.rst``
+skew                   PASS     83.6 ps at SS, 53.8 ps at FF, against 100 ps
+ir-total               PASS     0.233% + 2.011% = 2.244% against 2.5%
+gap-run                PASS     seeds 1 and 2, RTL and final netlists
+=====================  =======  ==================================================
+
+The floorplan check of the top failed on two items. The utilization is the
+open outline item. The scan chains failed because the check reads the
+top's placement, where each scan input of the top is looped back to its
+own flip-flop until the chains are stitched, and the check took those
+loops for stitched chains of no flip-flop. Commit 13801db counts such loops
+as chains not yet stitched. Run on the release's build, the corrected
+check gives a note for the chains at placement, and on the final DEF it
+passes the chains (12 chains, 1,754, 1,754, 1,752 and 194 flip-flops of
+the top's own, one clock a chain, none ending on a synchronizer) and fails
+only the utilization. The failure also stopped the target before its SLVT
+count of the top, which was run by hand on the release's build: 14.8% of
+the top's cells at placement and 16.1% in the final DEF, against at most
+28%. The tile's final DEF has 23.9%.
+
+Hand-off and fault cases
+========================
+
+``make handoff`` copied the 22 views of both levels and read each back
+once: 22 views read, 0 faults, HANDOFF_READBACK PASS (``handoff.rst``).
+``make own-faults`` then planted one fault for each own check and ended
+with 9 passed, 0 failed: each check failed on its fault, from a scan chain
+bypassed by one flip-flop to a tile SPEF cut off after half its nets.
+
+What was not run
+================
+
+``signoff run --release`` was not run, because items stay open on the top.
+The gap run compares the final netlists without the cells' timing. The
+shift mode was timed at SS only in the hand-off read-back.
