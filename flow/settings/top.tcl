@@ -101,6 +101,13 @@ set v6_cut_pitch      0.080
 set sram_strap_pitch  1.080
 set sram_strap_offset 0.540
 
+# The top's grid stops this far above and below an SRAM. At the rows' halo
+# of 0.54 um its M5 straps ended one rail short of the last row, whose cells
+# then drew their current along M1 from the next channel's strap, 14 um
+# away: 14.1 mV at the west end below SRAM bank 4. At one row the straps
+# reach the last rail of each row next to an SRAM.
+set sram_grid_halo_y  0.270
+
 # The platform gives M8 and M9 no resistance, so they take the values of
 # the extraction rules.
 set mesh_resistance {M8 8.4e-3 M9 8.9e-3}

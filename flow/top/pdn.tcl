@@ -74,7 +74,7 @@ add_pdn_connect -grid tiles -layers {M7 M8}
 # The SRAMs' supply pins are M4 bars. Over each SRAM, M5 straps at a fine
 # pitch cross them and take stacks to the M8 pair at the SRAM's middle.
 define_pdn_grid -macro -name srams -cells $sram_cell -voltage_domains CORE \
-    -halo [list $macro_halo_x $macro_halo_y] -starts_with POWER
+    -halo [list $macro_halo_x $sram_grid_halo_y] -starts_with POWER
 add_pdn_stripe -grid srams -layer M5 -width $strap_width -spacing $strap_spacing \
     -pitch $sram_strap_pitch -offset $sram_strap_offset
 add_pdn_connect -grid srams -layers {M4 M5}
