@@ -15,18 +15,18 @@ cdeq_tile,timed_endpoints,11456
 cdeq_tile,wire_length_um,152622
 cdeq_top,bench_cd_taps,13
 cdeq_top,bench_segment_cycles,144
-cdeq_top,cell_area_um2,5352.68
+cdeq_top,cell_area_um2,4932.69
 cdeq_top,core_area_um2,67417.9
 cdeq_top,die_area_um2,68213.4
 cdeq_top,die_aspect,2
 cdeq_top,excepted_endpoints,140
 cdeq_top,exceptions,22
-cdeq_top,hold_slack_ns,0.007344
+cdeq_top,hold_slack_ns,0.012141
 cdeq_top,max_delays_ns,10.888
 cdeq_top,period_ns,0.888
-cdeq_top,power_mw,204.943
+cdeq_top,power_mw,203.944
 cdeq_top,segment_cycles_excess,0
-cdeq_top,setup_slack_ns,0.009447
+cdeq_top,setup_slack_ns,0.014646
 cdeq_top,synth_cells,20563
 cdeq_top,timed_endpoints,33034
-cdeq_top,wire_length_um,759749
+cdeq_top,wire_length_um,757534
