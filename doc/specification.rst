@@ -444,7 +444,10 @@ Centre-line M7          Straps 6 um long halfway between the tiles' strap
                         M8 pair on the centre line.
 SRAMs                   Each SRAM stands with its middle on a row of M8
                         pairs, with M5 straps at a 1.08 um pitch over it and
-                        a stack onto each at the pair.
+                        a stack onto each at the pair. The top's grid stops
+                        0.27 um above and below an SRAM, within the rows'
+                        halo of 0.54 um, so that its straps reach the last
+                        rail of each row beside it.
 Straps under the bands  At each M8 strap of its net, a top strap that a
                         reserved band covers takes a via array onto a short
                         M6 strap that runs out of the band, and vias from

@@ -52,6 +52,8 @@ The same, straps widened apart  top    close         +12.4    0       +11.7    0
 Band rule, ``--only`` check     top    sign-off      +9.4     0       +7.3                0      5,353       ``top_ir.rst``
 Release 1.0, tile sign-off      tile   sign-off      +31.5    0       +8.75    0          0      4,153       ``release.rst``
 Release 1.0, top sign-off       top    sign-off      +9.4     0       +7.3     0          0      5,353       ``release.rst``
+SRAM grid halo of 0.27 um       top    close         +8.6     0       +12.3    0          0                  ``top_ir.rst``
+SRAM grid halo, ``--only``      top    sign-off      +14.6    0       +12.1               0      4,933       ``top_ir.rst``
 ==============================  =====  ============  ======  =======  =======  =========  =====  ==========  ========================
 
 The overflow of the placed top is that of a trial global route. The bench

@@ -237,3 +237,51 @@ to 4.7 mV: the top's straps there end short of the halo, so the rail at
 147.96 meets no via until the west channel's strap 14 um away. The share
 of 2.0% is missed by 0.1 mV and stays open. The two levels add to 2.24%
 (tile 0.23%), within the budget of 2.5%.
+
+The rows beside the SRAMs
+-------------------------
+
+The release 1.0 run (``release.rst``) read the same 14.1 mV on VDD at the
+same spot. pdngen cuts the top's grid at an SRAM's halo, which was the
+rows' halo of 0.54 um, and trims each strap back to its last via: below
+corner-turn bank 4 (its lower edge at 148.56 um) the VDD straps ended at
+147.443 um, on the rail at 147.42, and the rail at 147.96, the top of the
+last row, had no via. Its cells drew their current along M1 to the next
+strap with a via on that rail, the west channel's at 12.3 um. The same
+held at the rail next to every SRAM edge that faces rows (y = 36.18,
+50.22 and 147.96 on VDD; 1.35, 85.05 and 99.09 on VSS, where the VSS worst
+spot of 11.8 mV lay, at the west end's input buffers).
+
+The grid of the SRAMs now takes a halo of 0.27 um in y (one row) while the
+rows keep theirs, so the straps reach the last rail. At the floorplan this
+added 15 rail via stacks on each net, at those rails on the five straps
+of each net that end at an SRAM, and shifted the short M8 pieces at the die's north and south edges over
+the SRAM columns by 0.08 to 0.24 um. The analyser, on the release 1.0
+placement with the new grid spliced in and the run's instance powers,
+estimated:
+
+======================================  =======  =======
+Analyser, release 1.0 placement (mV)    VDD      VSS
+======================================  =======  =======
+Grid of release 1.0                     14.1     11.8
+SRAM grid halo of 0.27 um in y          11.2     10.7
+======================================  =======  =======
+
+The layout made with it by the committed flow (commit f1bdefc, 8 threads)
+routed to no marker, with setup at +8.6 ps (SS) and hold at +12.3 ps (FF)
+after the close stage. The sign-off command on it
+(``--only placement,routing,power,ir,slack,electrical``, with the tile's
+report in place) gave:
+
+======================================  ============  ============
+Sign-off command, typical corner        VDD           VSS
+======================================  ============  ============
+Release 1.0                             2.01%         1.69%
+SRAM grid halo of 0.27 um in y          1.60%         1.49%
+======================================  ============  ============
+
+The worst VDD spot is now 11.2 mV at the west end's cells at (16.6,
+60.48), beside corner-turn bank 6, and the worst VSS spot 10.4 mV at
+(16.6, 55.35) nearby; the tiles read 9.3 mV and the SRAMs 9.8 mV. The share
+of 2.0% is met on both nets, and the item leaves ``signoff/pending``. In the same run
+the slack check read +14.6 ps setup and +12.1 ps hold, and power 203.9 mW.
