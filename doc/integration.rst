@@ -43,14 +43,14 @@ north edge stand above the tiles whose chains they serve.
 asynchronous. The macro builds its own trees. The top's registers and the
 SRAM clock pins are balanced to the tiles' registers, so the chip sees one
 insertion delay for each clock, given in the following table from the flat
-timing of both levels (``make skew``, release 1.0).
+timing of both levels (``make skew``, release 1.1).
 
 ===========  ======  ==============  =====  ===========
 Clock        Corner  Insertion, ps   Mean   Spread, ps
 ===========  ======  ==============  =====  ===========
-``clk``      SS      460.5 to 544.2  511.9  83.6
-``clk``      FF      261.0 to 314.8  287.0  53.8
-``cfg_clk``  SS      129.8 to 134.2  132.0  4.5
+``clk``      SS      437.7 to 501.9  479.4  64.2
+``clk``      FF      238.4 to 281.1  269.1  42.7
+``cfg_clk``  SS      129.7 to 134.5  133.4  4.7
 ===========  ======  ==============  =====  ===========
 
 The Liberty models carry these delays in their arcs, so the chip's tree
@@ -63,8 +63,8 @@ The input and output budgets are those of *Fortepiano-CDEQ interface*,
 section 1, at an external driver of BUFx2_ASAP7_75t_R and loads of 5 fF, or
 10 fF on the symbol port. They count from the clock arrival at one register
 of the top, the one nearest the mean arrival of the top's own registers:
-in release 1.0 ``u_reorder.g_early[3].word_q[24]`` for ``clk`` and
-``u_cfg_rx.g_word[6].header`` for ``cfg_clk``. The final layout stage
+in release 1.1 ``u_adapter.g_total[18].value[0]`` for ``clk`` and
+``u_cfg_rx.g_word[3].payload[0]`` for ``cfg_clk``. The final layout stage
 writes these names to ``build/cdeq_top/port_reference.txt``, and they move
 with the layout. The chip's own
 registers at these ports must meet the budgets against the same arrival.
@@ -129,17 +129,16 @@ behind them, so the hand-off read-back holds SE at 0 when it times mode
 
 VDD and VSS are pins on the M9 straps, 1.6 um wide at a pitch of 10.8 um,
 and the chip's grid connects to them from above. The macro draws
-204.9 mW in the workload run at the typical corner, 128 mW of it in the
+203.9 mW in the workload run at the typical corner, 128 mW of it in the
 eight tiles, and each SRAM counts with the power of its typical view, so
 the figure is an estimate.
 
 The static-drop budget of 2.5% on each rail is shared as 0.5% in the tile
 and 2.0% at the top, computed at the typical corner at 0.70 V with the
-workload's power, and fed from the M9 pins. In release 1.0 the tile reads
-0.23% and the top 2.01% on VDD (14.1 mV) and 1.69% on VSS, so the two
-levels add to 2.24%. The top misses its share by 0.1 mV, at the west end's
-cells next to an SRAM (``runs/top_ir.rst``). The chip's own drop
-from its bumps to the M9 pins comes on top of this budget.
+workload's power, and fed from the M9 pins. In release 1.1 the tile reads
+0.23% and the top 1.60% on VDD (11.2 mV) and 1.49% on VSS, so the two
+levels add to 1.83% (``runs/top_ir.rst``). The chip's own drop from its
+bumps to the M9 pins comes on top of this budget.
 
 8 Reserved M7 tracks
 ====================
@@ -218,8 +217,6 @@ The weaknesses that concern the chip are listed in the following table.
 ======================================  ==============================================
 Weakness                                Effect on the chip
 ======================================  ==============================================
-Top static drop 2.01% on VDD against    the two levels stay within 2.5%; the chip
-its share of 2.0%                       budgets its own drop to the M9 pins
 Die 68,214 um2 against the goal of      the chip's floorplan reserves the larger
 65,000 um2                              outline (``runs/top_outline.rst``)
 SRAM with a typical view alone and no   SS and FF figures through an SRAM, and power,

@@ -24,10 +24,12 @@ gap-free dump of the same design. The bench counts a single-cycle gap
 where one random gap cycle has ``in_valid`` high on either side, and it
 counts the gaps by the mode of the segment being fed.
 
-The target is one of the own checks, so ``make signoff`` ran it on
-release 1.0 (commit 44723b1), on the final netlists that the same run had
-just built, with seeds 1 and 2. The simulator ran each netlist from
-unknown register values with the cells' timing off. It gave GAP_RUN PASS::
+The target is one of the own checks. It ran within ``make own-checks`` of
+release 1.1 (commit bc2fb81) with seeds 1 and 2, on the final netlists of
+that release, and gave the same counts as on release 1.0 (commit 44723b1)
+below, with the netlist runs taking 137 to 140 s. The simulator ran each
+netlist from unknown register values with the cells' timing off. The run
+of release 1.0 gave GAP_RUN PASS::
 
     design      seed  gaps  gap cycles  single  beats  mismatches  time s  verdict
     rtl         none     0           0       0   1920           0       1  PASS

@@ -14,18 +14,18 @@ it. OpenSTA reads the netlists, parasitics, constraints and timing models,
 OpenROAD reads the abstracts and KLayout the GDS. The summary is
 ``build/handoff/readback.txt`` and the logs are in ``build/handoff/readback``.
 
-The record is of release 1.0 (commit 44723b1). ``make handoff`` ran in
-the clean clone of the release right after ``make signoff``, on the layouts
-that the same run had built, with ``THREADS=8 CPUS=0-7 HANDOFF_JOBS=4``,
-and rebuilt no layout stage. It ended with::
+The record is of release 1.1. ``make handoff`` ran in the clean clone of
+commit f1bdefc right after its ``make signoff`` run (``release.rst``), on
+the layouts that run had built, with ``THREADS=4 CPUS=8-11``, and rebuilt
+no layout stage. It ended with::
 
     22 views read, 0 faults
     HANDOFF_READBACK PASS
 
-An earlier run on the layout of record before the release (commit
-71c3838, with two reads at a time, 6 min 38 s) also passed. Its figures
-differed only where the release's grid and placement changed the top, and
-the breakdown of drivers without loads below is from that run.
+The runs of release 1.0 (commit 44723b1) and of the layout of record
+before it (commit 71c3838) also passed. Their figures differed only where
+the grid and placement changed the top, and the breakdown of drivers
+without loads below is from the second of them.
 
 Views and figures
 =================
@@ -37,20 +37,20 @@ with the clocks propagated through the layout's tree.
 View                        Read by   Figures
 ==========================  ========  =====================================================
 cdeq_top.gds                KLayout   top cell ``cdeq_top``, box 369.360 x 184.680 um as in
-                                      the LEF, 280 cells, 48 layers, ``cdeq_tile`` placed 8
+                                      the LEF, 274 cells, 48 layers, ``cdeq_tile`` placed 8
                                       times, ``fakeregfile_128x64`` placed 12 times and
                                       empty
 cdeq_top.lef                OpenROAD  369.360 x 184.680 um, 387 signal pins (west 194 on
                                       M4, east 130 on M6, south 38 on M5, north 25 on M7),
                                       VDD and VSS on M9 alone
-cdeq_top.v                  OpenSTA   242,611 instances, 200,822 of them tap and fill
-                                      cells, 46,136 nets, 387 ports
-cdeq_top_{ss,tt,ff}.spef    OpenSTA   45,953 nets each, no driver with loads unannotated,
-                                      277 drivers without loads
-cdeq_top.func.sdc           OpenSTA   setup +4.2 / +158.6 / +228.2 ps and hold +30.9 /
-                                      +19.9 / +10.5 ps at SS / TT / FF, 16,362 checks, no
+cdeq_top.v                  OpenSTA   252,341 instances, 215,324 of them tap and fill
+                                      cells, 41,379 nets, 387 ports
+cdeq_top_{ss,tt,ff}.spef    OpenSTA   41,196 nets each, no driver with loads unannotated,
+                                      256 drivers without loads
+cdeq_top.func.sdc           OpenSTA   setup +9.4 / +156.1 / +202.9 ps and hold +30.7 /
+                                      +18.5 / +12.3 ps at SS / TT / FF, 16,362 checks, no
                                       unconstrained endpoint
-cdeq_top.shift.sdc          OpenSTA   setup +581.7 ps and hold +30.9 ps at SS, 16,362
+cdeq_top.shift.sdc          OpenSTA   setup +611.7 ps and hold +30.7 ps at SS, 16,362
                                       checks, no unconstrained endpoint
 cdeq_top_{ss,tt,ff}.lib     OpenSTA   cell ``cdeq_top``, 389 pins (2 supply), 1,504 arcs in
                                       752 sets at each corner
@@ -101,8 +101,8 @@ level are one extraction under three names. Their checksums are equal, and
 only the cell libraries differ between the corner sessions. OpenSTA lists
 drivers whose nets have no parasitics. None of them drives a load, so the
 extractor wrote no net for them, and the read counts them apart. The
-release's top has 277 of them, which were not listed one by one. The
-earlier run's 248 are given in the following table.
+top of release 1.1 has 256 of them, which were not listed one by one. The
+248 of the run on commit 71c3838 are given in the following table.
 
 =================================================  ====  ===
 Unannotated driver without a load                  Tile  Top
@@ -131,7 +131,7 @@ gives the checks with and without that hold.
 Level  Clock gates  Checks with SE held 0  With scan_en alone
 =====  ===========  =====================  =================
 tile   17           5,505                  0
-top    90           16,362                 469
+top    90           16,362                 474
 =====  ===========  =====================  =================
 
 A chip team that times shift mode in OpenSTA will need the same step.
@@ -152,18 +152,18 @@ Run times
 =====================  ========  =======
 Read                   Tool      Seconds
 =====================  ========  =======
-timing_tile_ss_func    sta       84
-timing_tile_tt_func    sta       83
-timing_tile_ff_func    sta       92
-timing_tile_ss_shift   sta       113
-timing_top_ss_func     sta       82
-timing_top_tt_func     sta       81
-timing_top_ff_func     sta       91
-timing_top_ss_shift    sta       107
+timing_tile_ss_func    sta       106
+timing_tile_tt_func    sta       99
+timing_tile_ff_func    sta       99
+timing_tile_ss_shift   sta       123
+timing_top_ss_func     sta       101
+timing_top_tt_func     sta       97
+timing_top_ff_func     sta       94
+timing_top_ss_shift    sta       109
 library_tile, _top     sta       1
-gds_tile               klayout   9
-gds_top                klayout   18
-abstract               openroad  1
+gds_tile               klayout   10
+gds_top                klayout   15
+abstract               openroad  2
 =====================  ========  =======
 
 Every OpenSTA session warns 30 times about output-pin timing groups in the
@@ -178,7 +178,8 @@ SS parasitics after half their nets and reads that corner alone. It gave::
 
     timing_tile_ss_func: 17535 drivers with loads have no parasitics in cdeq_tile_ss.spef
 
-and HANDOFF_READBACK FAIL in 75 s.
+in the fault run of release 1.1, as in that of release 1.0, where the
+read-back ended with HANDOFF_READBACK FAIL in 75 s.
 
 Not checked
 ===========

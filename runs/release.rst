@@ -1,10 +1,153 @@
 .. ==========================================================================
-.. release.rst : the make signoff run of release 1.0
+.. release.rst : the make signoff runs of releases 1.1 and 1.0
 .. ==========================================================================
 
 ==============================
-Run record: release 1.0
+Run record: releases
 ==============================
+
+Release 1.1
+===========
+
+Release 1.1 is commit bc2fb81. Its layout is that of commit f1bdefc, which
+differs from release 1.0 only in the top's supply grid: the grid stops
+0.27 um above and below each SRAM, so that the top's straps reach the last
+rail of each row beside an SRAM (``top_ir.rst``). Commits b4d0a69 and
+bc2fb81 change only ``runs/signoff.csv`` and the records. The tile is
+unchanged.
+
+The runs
+--------
+
+Commit f1bdefc was cloned afresh, with ``build`` a link to an empty cache
+folder, and ``make signoff THREADS=8 CPUS=0-7`` was run in it. It rebuilt
+both levels from synthesis to GDS and their views, and ran the sign-off
+command on the tile and then on the top. The layouts came out as those
+of the layout checked in ``top_ir.rst``: the tile's final DEF has the
+sha256 112376fc as since commit 0412c84, and the top's routed and final
+DEFs (40e7e65d, 6f325993) equal those of the check.
+
+The tile gave SIGNOFF PASS. The top gave SIGNOFF FAIL on one item of the
+record check, with every other check passed or open as listed below::
+
+    fail cell_area_um2: 4932.7, recorded as 5352.7 (within 107)
+
+The cell area had moved with the new layout (fewer hold buffers: 36,997
+placed cells against 41,769), and ``runs/signoff.csv`` still gave the
+figures of release 1.0, since the check of ``top_ir.rst`` had been run
+without ``--record``. The run stopped there, before the own checks. The
+top's figures were then written by an ``--only`` run with ``--record``
+on the same layout (commit b4d0a69), the clone was brought to bc2fb81,
+which rebuilt nothing, and the following ran in it:
+
+* the top's whole sign-off, ``signoff run signoff/cdeq_top.toml -j 8``;
+* ``make own-checks THREADS=8 CPUS=0-7``;
+* the tile's whole sign-off again, ``--out build/so_tile_11``, so that
+  both levels have a verdict on one commit.
+
+``make handoff`` and ``make own-faults`` ran in the same clone at
+f1bdefc, between the two top runs, on the same layouts.
+
+Sign-off verdicts
+-----------------
+
+The sign-off command ended as follows on the two levels at bc2fb81::
+
+    SIGNOFF PASS cdeq_tile: 27 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, goals, faults
+
+    SIGNOFF OPEN cdeq_top (not signed off): 29 passed; open: goals;
+    not applicable: frozen, antenna, rebuilt, faults
+
+The main figures are listed in the following table, from ``report.json``
+of each run.
+
+==============================  ==================  ========================
+Figure                          Tile                Top
+==============================  ==================  ========================
+Setup slack, SS, ``func``       +31.5 ps            +14.6 ps
+Hold slack, FF                  +8.75 ps            +12.1 ps
+Static drop, VDD                0.22% (1.5 mV)      1.60% (11.2 mV)
+Static drop, VSS                0.23% (1.6 mV)      1.49% (10.4 mV)
+Power, workload at TT           16.0 mW             203.9 mW (tiles 128 mW)
+Clock skew at the port regs.    14.8 ps             64.5 ps
+Router markers                  0                   0
+DRC deck, judged rules          no violation        no violation
+LVS                             pass                pass
+Coverage, lines and branches    100% and 100%       99.5% and 98.9%
+Mutants, all and control        93.3% and 100%      93.3% and 95%
+Cells, synthesis                25,330              20,563
+Cells, placed                   --                  36,997
+Cell area                       4,153 um2           4,933 um2
+Die area                        6,449 um2           68,213 um2, open
+Wire length                     152,622 um          757,534 um
+Run time                        about 37 min        about 51 min
+==============================  ==================  ========================
+
+The tile's run time is that of the run within ``make signoff``, which
+shared the machine with a DRC run of the same layout; its second run, at
+bc2fb81 beside the own checks, took 33 min and gave the same figures. The top's only open item is its die-area goal
+(``top_outline.rst``), which stands in ``signoff/pending`` with the
+top's utilization. The static drop meets the top's share of 2.0% on both
+nets and has left ``signoff/pending``.
+
+Own checks
+----------
+
+``make own-checks`` ran every check of the project at bc2fb81, as listed
+in the following table.
+
+=====================  =======  ==================================================
+Check                  Verdict  Figures
+=====================  =======  ==================================================
+check-floorplan-tile   PASS     58.0% at the start, pins, layers, scan, SLVT 18.9%
+check-floorplan-top    FAIL     41.2% at the start against 53% (open); every other
+                                item passes; SLVT not reached
+scan-flush-tile        PASS     4 chains of 686
+scan-flush-top         PASS     12 chains: 8 of 2,744, 1,754, 1,754, 1,752, 194
+reset-x                PASS     RTL and netlists, 256 beats, no unknown output
+flat-timing            PASS     SS and FF, see below
+skew                   PASS     64.2 ps at SS, 42.7 ps at FF, against 100 ps
+ir-total               PASS     0.233% + 1.597% = 1.829% against 2.5%
+gap-run                PASS     seeds 1 and 2, RTL and final netlists
+=====================  =======  ==================================================
+
+The floorplan check of the top failed on the open utilization alone. The
+failure stopped that target before its SLVT count of the top, which was
+run by hand in the same build: 13.3% of the top's cells at placement and
+16.0% in the final DEF, against at most 28%. The tile's final DEF has
+23.9%. The same check run by hand on the top's final DEF passes the 12
+stitched chains (one clock a chain, none ending on a synchronizer's first
+stage) and fails the utilization alone.
+
+The flat timing, in ps:
+
+==========  =========  =========  =========  =========
+Paths       SS setup   SS hold    FF setup   FF hold
+==========  =========  =========  =========  =========
+``run``     +164.7     +233.0     +482.9     +108.2
+tap_data    +17.4      +147.3     +404.1     +56.3
+in_valid    +32.0      +95.8      +232.9     +48.4
+==========  =========  =========  =========  =========
+
+Hand-off and fault cases
+------------------------
+
+``make handoff`` read the 22 views of both levels back: 22 views read, 0
+faults, HANDOFF_READBACK PASS (``handoff.rst``). ``make own-faults``
+ended with 9 passed, 0 failed: each own check failed on its planted
+fault.
+
+What was not run
+----------------
+
+``signoff run --release`` was not run, because the die-area goal stays
+open on the top. The gap run compares the final netlists without the
+cells' timing. The shift mode was timed at SS only in the hand-off
+read-back.
+
+Release 1.0
+===========
 
 Release 1.0 is commit 44723b1. Its layout differs from the layout of
 record before it (commit 360f991) only in the top's supply grid of
@@ -13,7 +156,7 @@ beside a band's strap, and the top's straps outside the tiles and SRAMs
 are 0.312 um wide. The tile is unchanged.
 
 The run
-=======
+-------
 
 The commit was cloned afresh, with ``build`` a link to an empty cache
 folder, and ``make signoff THREADS=8 CPUS=0-7`` was run in it. It rebuilt
@@ -25,7 +168,7 @@ routed DEF (dc851f0b) equals that of the layout checked in ``top_ir.rst``.
 ``make handoff`` and ``make own-faults`` followed in the same clone.
 
 Sign-off verdicts
-=================
+-----------------
 
 The sign-off command ended as follows on the two levels::
 
@@ -68,7 +211,7 @@ figures in ``signoff.csv``, which the ``--only`` run of ``top_ir.rst`` had
 renewed for the top's new layout.
 
 Own checks
-==========
+----------
 
 ``make own-checks`` ran every check of the project, as listed in the
 following table.
@@ -103,7 +246,7 @@ the top's cells at placement and 16.1% in the final DEF, against at most
 28%. The tile's final DEF has 23.9%.
 
 Hand-off and fault cases
-========================
+------------------------
 
 ``make handoff`` copied the 22 views of both levels and read each back
 once: 22 views read, 0 faults, HANDOFF_READBACK PASS (``handoff.rst``).
@@ -112,7 +255,7 @@ with 9 passed, 0 failed: each check failed on its fault, from a scan chain
 bypassed by one flip-flop to a tile SPEF cut off after half its nets.
 
 What was not run
-================
+----------------
 
 ``signoff run --release`` was not run, because items stay open on the top.
 The gap run compares the final netlists without the cells' timing. The

@@ -54,6 +54,9 @@ Release 1.0, tile sign-off      tile   sign-off      +31.5    0       +8.75    0
 Release 1.0, top sign-off       top    sign-off      +9.4     0       +7.3     0          0      5,353       ``release.rst``
 SRAM grid halo of 0.27 um       top    close         +8.6     0       +12.3    0          0                  ``top_ir.rst``
 SRAM grid halo, ``--only``      top    sign-off      +14.6    0       +12.1               0      4,933       ``top_ir.rst``
+Release 1.1, tile sign-off      tile   sign-off      +31.5    0       +8.75    0          0      4,153       ``release.rst``
+Release 1.1, top, record miss   top    sign-off      +14.6    0       +12.1    0          0      4,933       ``release.rst``
+Release 1.1, top sign-off       top    sign-off      +14.6    0       +12.1    0          0      4,933       ``release.rst``
 ==============================  =====  ============  ======  =======  =======  =========  =====  ==========  ========================
 
 The overflow of the placed top is that of a trial global route. The bench

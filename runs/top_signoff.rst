@@ -306,3 +306,15 @@ The sixth whole run was that of release 1.0 (commit 44723b1), within
 wide straps of ``top_ir.rst``. It gave SIGNOFF OPEN with 28 checks passed,
 open the static drop (2.01% on VDD, 14.1 mV) and the die-area goal. Its
 figures are in ``release.rst``.
+
+Release 1.1
+===========
+
+The seventh and eighth whole runs were those of release 1.1, on the grid
+that stops 0.27 um from each SRAM (``top_ir.rst``). The run within
+``make signoff`` on commit f1bdefc failed the record check on the cell
+area alone, which had moved from 5,353 to 4,933 um2 with the layout while
+``signoff.csv`` still held the earlier figure. With the figures recorded,
+the run on commit bc2fb81 gave SIGNOFF OPEN with 29 checks passed, open the
+die-area goal alone: setup +14.6 ps (SS), hold +12.1 ps (FF), static drop
+1.60% on VDD and 1.49% on VSS. Its figures are in ``release.rst``.
