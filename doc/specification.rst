@@ -549,6 +549,24 @@ The revised outline was laid out, and the tile signed off on it, but the
 top did not route: the spine, its bus bands and channels of 2.48 um did not
 carry the buses that cross the tile columns once the logic that stood in
 the wide channels took the spine's lower layers and the west end's rows.
-The runs are recorded in ``runs/top_outline.rst``. The die area and the
-top's utilization stay open items of the top, and the block is built on the
+The outline of the goal's size can also be had with the signed-off tile
+and a thinner spine:
+
+===================================  ======================================
+Quantity                             Value on the signed-off tile
+===================================  ======================================
+Spine height                         7.29 um (27 rows)
+Channels between tile columns        5.562 um (103 sites)
+East end                             14.418 um
+Top height H, width W                180.09 um, 360.18 um
+Die area                             64,864 um2
+Top utilization                      52.2%
+===================================  ======================================
+
+That outline did not route either: the spine of 7.29 um carries the
+``tap_data`` broadcast and the gradient buses into the channels in 60% of
+the height they had, and detailed routing stalled near 3,000 markers in
+the spine over the second tile column. The runs of both outlines are
+recorded in ``runs/top_outline.rst``. The die area and the top's
+utilization stay open items of the top, and the block is built on the
 outline of the first table.

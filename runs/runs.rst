@@ -57,6 +57,12 @@ SRAM grid halo, ``--only``      top    sign-off      +14.6    0       +12.1     
 Release 1.1, tile sign-off      tile   sign-off      +31.5    0       +8.75    0          0      4,153       ``release.rst``
 Release 1.1, top, record miss   top    sign-off      +14.6    0       +12.1    0          0      4,933       ``release.rst``
 Release 1.1, top sign-off       top    sign-off      +14.6    0       +12.1    0          0      4,933       ``release.rst``
+Signed-off tile, run H          top    grt           -347                      95                            ``top_outline.rst``
+Signed-off tile, run K          top    grt           -342                      380                           ``top_outline.rst``
+Signed-off tile, run L          top    grt           -175                      64                            ``top_outline.rst``
+Signed-off tile, run L          top    route                                              3493               ``top_outline.rst``
+Signed-off tile, run N          top    grt           -279                      37                            ``top_outline.rst``
+Signed-off tile, run Q          top    grt           -331                      45                            ``top_outline.rst``
 ==============================  =====  ============  ======  =======  =======  =========  =====  ==========  ========================
 
 The overflow of the placed top is that of a trial global route. The bench
