@@ -146,6 +146,31 @@ open on the top. The gap run compares the final netlists without the
 cells' timing. The shift mode was timed at SS only in the hand-off
 read-back.
 
+Check on commit 3961373
+-----------------------
+
+Commit 3961373 adds the outline runs H to Q to ``top_outline.rst`` and
+changes only records, among them the cause text of both rows in
+``signoff/pending``. The clone of release 1.1 was brought to it, which
+rebuilt nothing, and the whole sign-off ran again on both levels, one
+after the other (``signoff run signoff/cdeq_tile.toml -j 8``, then the
+top's, each pinned to cores 0 to 7), followed by ``make own-checks
+THREADS=8 CPUS=0-7``. The verdicts were those of bc2fb81::
+
+    SIGNOFF PASS cdeq_tile: 27 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, goals, faults
+
+    SIGNOFF OPEN cdeq_top (not signed off): 29 passed; open: goals;
+    not applicable: frozen, antenna, rebuilt, faults
+
+The tile took about 39 min and the top about 55 min. The own checks gave
+8 of 9 again, with check-floorplan-top failing on the open utilization
+(41.2% against 53%) alone, and the same figures: skew 64.2 ps at SS and
+42.7 ps at FF, IR total 1.829%, flat timing as in the table above, all
+12 top chains and 4 tile chains flushed, and the reset and gap runs
+passed. ``make handoff`` and ``make own-faults`` were not run again: the
+layouts and views are those of bc2fb81.
+
 Release 1.0
 ===========
 

@@ -63,6 +63,8 @@ Signed-off tile, run L          top    grt           -175                      6
 Signed-off tile, run L          top    route                                              3493               ``top_outline.rst``
 Signed-off tile, run N          top    grt           -279                      37                            ``top_outline.rst``
 Signed-off tile, run Q          top    grt           -331                      45                            ``top_outline.rst``
+Commit 3961373, tile sign-off   tile   sign-off      +31.5    0       +8.75    0          0      4,153       ``release.rst``
+Commit 3961373, top sign-off    top    sign-off      +14.6    0       +12.1    0          0      4,933       ``release.rst``
 ==============================  =====  ============  ======  =======  =======  =========  =====  ==========  ========================
 
 The overflow of the placed top is that of a trial global route. The bench
