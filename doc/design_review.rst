@@ -7,8 +7,9 @@ Design review record
 ======================
 
 Each fault below was found in the plan with a concrete failing case, and
-the plan was changed before the RTL was written (DR-1 to DR-14) or before
-the outline and supply were revised (DR-15 to DR-18). The last
+the plan was changed before the RTL was written (DR-1 to DR-14), before
+the outline and supply were revised (DR-15 to DR-18) or before the outline
+recovery (DR-19 and DR-20). The last
 column names the bench run (``+test=...`` of the top-level testbench) or the
 project script that shows the fix.
 
@@ -104,9 +105,35 @@ DR-17  The reserved M7 bands run along the tile    medium    The centre-line M6 
        straps, and each column puts a different              bands and joins the straps under      the floorplan check finds no supply
        third of the straps under a band, where               them to their stacked neighbours;     shape on M7 in a band.
        no stack may stand.                                   no stack stands in a band.
-DR-18  The measured 33.3 mV is 4.75% of 0.70 V     low       Not taken as stated: current and      Specification, section 6; the sign-off
-       but 5.29% of the 0.63 V of the slow                   supply come from the same corner.     run's figures in ``top_signoff.rst``.
-       corner.                                               The specification states that the
-                                                             drop is computed at the typical
-                                                             corner.
+DR-18  The measured 33.3 mV is 4.75% of 0.70 V     low       Withdrawn by DR-20. It was not taken  None since DR-20.
+       but 5.29% of the 0.63 V of the slow                   as stated, because current and
+       corner.                                               supply come from the same corner,
+                                                             and the drop was computed at the
+                                                             typical corner.
+=====  ==========================================  ========  ====================================  ======================================
+
+Review of the outline recovery
+==============================
+
+The bus plan for the spine and the floorplan by the data flow
+(specification, section 8) were reviewed after release 1.1 in the same
+way, with the static-drop corner.
+
+=====  ==========================================  ========  ====================================  ======================================
+ID     Failing case                                Severity  Fix                                   Covered by
+=====  ==========================================  ========  ====================================  ======================================
+DR-19  A four-tile sum placed between its two      high      Each four-tile sum stands beside the  The bus plan's count by cut on the
+       pair sums lands at the west end of column             pair sum of the inner column, so      placed top against the same count on
+       1, and between it and column 1's pair sum             each sum bus runs over one column     the layout of record; overflow and
+       two sum buses overlap (220 bits west, 240             only (about 950 bits at every cut).   setup at SS at global route (run
+       east). The worst cut then carries                     The bus plan counts every cut where   record "Bus plan of the spine").
+       400 + 136 + 460 + 156 + 34 + 6 = 1,192                a bus starts, ends or drops to a
+       bits against 1,090 tracks (109%), not the             pin.
+       950 bits (87%) of a count per column.
+DR-20  Every target holds at SS, 0.63 V, 100 C,    medium    Power and static drop are computed    Both levels' sign-off runs at SS and
+       but the static drop was computed at the               at SS on both levels, and each tile   the IR total on the same runs.
+       typical corner (DR-18). Fixed loads drawn             draws the power of its own run at
+       at 0.63 V scale the drop by up to                     SS. DR-18's choice of the typical
+       (0.70/0.63)^2 = 1.235, so 1.60% at                    corner is withdrawn.
+       typical could read 1.98% at SS.
 =====  ==========================================  ========  ====================================  ======================================

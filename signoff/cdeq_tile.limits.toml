@@ -10,6 +10,9 @@ ir_drop_pct = 0.5              # tile share of the 2.5% budget (top 2.0%)
 top_layer = "M5"
 top_supply_layer = "M5"
 
+[power]
+corner = "SS"                  # power and static drop at SS, 0.63 V, 100 C, as every target
+
 [[timing.clock]]
 name = "clk"
 modes = ["func"]

@@ -11,6 +11,7 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
+corner = "SS"                  # power and static drop at SS, 0.63 V, 100 C, as every target
 macro_mw.fakeregfile_128x64 = 2.0
 
 [[timing.clock]]
