@@ -300,6 +300,8 @@ SCAN_TOP_NETLIST   ?= $(TOP)/final.v
 SCAN_TOP_CHAINS    ?= $(TOP)/scan_chains.txt
 RESET_TILE_NETLIST ?= $(TILE)/synth.v
 RESET_TOP_NETLIST  ?= $(TOP)/synth.v
+RESET_TILE_FINAL   ?= $(TILE)/final.v
+RESET_TOP_FINAL    ?= $(TOP)/final.v
 IR_TILE_REPORT     ?= $(BUILD)/signoff/cdeq_tile/report.json
 IR_TOP_REPORT      ?= $(BUILD)/signoff/cdeq_top/report.json
 FLAT_CORNERS       ?= SS FF
@@ -316,12 +318,15 @@ scan-flush-top: $(OWN)/cells.v
 		--work $(OWN)/scan_flush_top \
 		--simulate '$(call simulate,scan_flush_tb,$(NETLIST_MODELS) $(SRAM_MODEL) $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) tests/scan_flush_tb.sv,FLUSH_TOP)'
 
-# The bench's reset_x run, on the RTL and on the synthesized netlists of
-# both levels, with every register and SRAM word unknown at the start.
+# The bench's reset_x run, on the RTL, on the synthesized netlists of both
+# levels and on the final netlists with their stitched chains, with every
+# register and SRAM word unknown at the start. The final run checks that
+# every scan output is known after reset.
 reset-x: $(OWN)/cells.v
 	python3 scripts/reset_x.py --work $(OWN)/reset_x \
 		--run 'rtl=$(call simulate,cdeq_tb,tests/models/ICGx1_ASAP7_75t_R.v $(SRAM_MODEL) $(DESIGN_RTL) tb/cdeq_tb.sv)' \
-		--run 'netlist=$(call simulate,cdeq_tb,$(NETLIST_MODELS) $(SRAM_MODEL) $(RESET_TOP_NETLIST) $(RESET_TILE_NETLIST) tb/cdeq_tb.sv)'
+		--run 'netlist=$(call simulate,cdeq_tb,$(NETLIST_MODELS) $(SRAM_MODEL) $(RESET_TOP_NETLIST) $(RESET_TILE_NETLIST) tb/cdeq_tb.sv)' \
+		--run 'final=$(call simulate,cdeq_tb,$(NETLIST_MODELS) $(SRAM_MODEL) $(RESET_TOP_FINAL) $(RESET_TILE_FINAL) tb/cdeq_tb.sv)'
 
 # Both levels flat, one corner a session. Each session's log keeps the
 # tool's messages, and the figures from the loaded design on are shown.
@@ -379,13 +384,11 @@ GAP_REFERENCES   ?=
 
 # The bench's gaps test on each seed, on the RTL and on the final netlists,
 # its output compared bit for bit with the gap-free run of the same design.
-# The stitched chains leave scan_out unknown after reset, so the netlist
-# runs skip that check.
 gap-run: $(OWN)/cells.v
 	python3 scripts/gap_run.py --work $(GAP_WORK) --seeds '$(GAP_SEEDS)' --jobs $(GAP_JOBS) \
 		$(foreach reference,$(GAP_REFERENCES),--reference $(reference)) \
 		--run 'rtl=$(call simulate,cdeq_tb,tests/models/ICGx1_ASAP7_75t_R.v $(SRAM_MODEL) $(DESIGN_RTL) tb/cdeq_tb.sv)' \
-		--run 'netlist=$(call simulate,cdeq_tb,$(NETLIST_MODELS) $(SRAM_MODEL) $(GAP_TOP_NETLIST) $(GAP_TILE_NETLIST) tb/cdeq_tb.sv,SCAN_STITCHED)'
+		--run 'netlist=$(call simulate,cdeq_tb,$(NETLIST_MODELS) $(SRAM_MODEL) $(GAP_TOP_NETLIST) $(GAP_TILE_NETLIST) tb/cdeq_tb.sv)'
 
 # ---------------------------------------------------------------------------
 # Sign-off and hand-off

@@ -386,11 +386,12 @@ bands for chip routes; no shape of the top, signal or supply, lies on M7
 in a band. M8 and M9 form the supply mesh.
 
 The static IR-drop budget of 2.5% is shared as 0.5% in the tile and 2.0% at
-the top. The drop is computed at the typical corner (0.70 V, 25 C), with
-the power of the workload run at that corner, and is given as a share of
-that corner's supply; current and supply come from the same corner. Each
-SRAM draws the power of its typical view in that run, 4.4 mW, where the
-plan counted 2.0 mW.
+the top. Every target holds at SS (0.63 V, 100 C), so power and the static
+drop are computed at SS on both levels, with the power of the workload run
+at that corner, and the drop is given as a share of that corner's supply.
+Each hardened tile draws the power of its own run at SS. The kit's SRAM
+has a typical view only, so each SRAM draws that view's power in the run,
+where the plan counted 2.0 mW.
 
 The outline derivation from the first synthesis is given in section 8.
 
@@ -411,7 +412,10 @@ across both levels stays within 100 ps.
 Each tile has four scan chains of 686 flip-flops, stitched by location.
 Chain i takes the i-th horizontal band of the tile from the south and runs
 west to east in columns 4 um wide. The top's own chains never mix clocks,
-and none ends on the first stage of a synchronizer.
+and none ends on the first stage of a synchronizer. Every chain of both
+levels ends on a register that reset sets, so that no scan output is
+unknown after a reset: where a chain's band ends on another register, the
+nearest register with a reset in the chain moves to its end.
 
 6.2 Supply grid
 ---------------

@@ -62,6 +62,14 @@ expect_fail reset_x_lost_reset RESET_X 'out_valid is unknown after reset' \
     reset-x RESET_TOP_NETLIST=$work/reset_lost.v
 
 # ---------------------------------------------------------------------------
+# Reset: scan_out[10] read from a register without reset in the final top
+# ---------------------------------------------------------------------------
+
+python3 $cases/reset_x/scan_tail.py $top/final.v $work/scan_tail.v > /dev/null
+expect_fail reset_x_scan_tail RESET_X 'scan_out is unknown after reset' \
+    reset-x RESET_TOP_FINAL=$work/scan_tail.v
+
+# ---------------------------------------------------------------------------
 # Flat timing: a false path on run and a multicycle path on tap_data
 # ---------------------------------------------------------------------------
 

@@ -35,6 +35,10 @@ set scan_chains       4
 set scan_column_width 4.0
 set scan_port_buffer  BUFx2_ASAP7_75t_R
 
+# Registers that reset sets, by their netlist names: synthesis marks those
+# with a synchronous reset
+set scan_reset_registers {*$_SDFF*}
+
 # ---------------------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------------------

@@ -64,6 +64,17 @@ set scan_fabric_chain  11
 set scan_column_width  4.0
 set scan_port_buffer   BUFx2_ASAP7_75t_R
 
+# Registers that reset sets. Most of the top's registers take their reset
+# value through the next-state logic or a clock gate's enable, so synthesis
+# marks only a few of them, and the rest are named from the RTL.
+set scan_reset_registers {
+    *$_SDFF*
+    u_cfg_rx.state*
+    u_cfg_regs.g_tap*
+    u_cfg_regs.g_coef*
+    u_adapter.g_broadcast*
+}
+
 # ---------------------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------------------

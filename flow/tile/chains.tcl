@@ -77,6 +77,41 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend chains $order
 }
 
+# Every chain ends on a register that reset sets, so that no scan output is
+# unknown after a reset. The one nearest the chain's end moves there.
+proc reset_register {inst} {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $::scan_reset_registers {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set order [lindex $chains $chain]
+    set last [lindex $order end]
+    if {[reset_register $last]} continue
+    lassign [center $last] x0 y0
+    set tail {}
+    set best 0
+    foreach inst $order {
+        if {![reset_register $inst]} continue
+        lassign [center $inst] x1 y1
+        set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$tail eq "" || $distance < $best} {
+            set tail $inst
+            set best $distance
+        }
+    }
+    if {$tail eq ""} {
+        error "chains: chain $chain holds no register that reset sets"
+    }
+    set position [lsearch -exact $order $tail]
+    lset chains $chain [linsert [lreplace $order $position $position] end $tail]
+}
+
 set hops 0.0
 foreach order $chains {
     foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {

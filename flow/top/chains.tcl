@@ -85,6 +85,16 @@ foreach inst [concat {*}[dict values $flops]] {
 # Order by location
 # ---------------------------------------------------------------------------
 
+proc reset_register {inst} {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $::scan_reset_registers {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # The clk flip-flops are cut into bands of equal count from west to east,
 # one a chain. Each chain runs through its band in columns, up one and down
 # the next, so that every hop stays short. The cfg_clk chain does the same
@@ -126,6 +136,30 @@ dict for {chain order} $chains {
     if {[regexp {_sync[./]meta} [string map {\\ {}} [$last getName]]]} {
         dict set chains $chain [linsert [lrange $order 0 end-1] end-1 $last]
     }
+}
+
+# Every chain ends on a register that reset sets, so that no scan output is
+# unknown after a reset. The one nearest the chain's end moves there.
+dict for {chain order} $chains {
+    set last [lindex $order end]
+    if {[reset_register $last]} continue
+    lassign [center $last] x0 y0
+    set tail {}
+    set best 0
+    foreach inst $order {
+        if {![reset_register $inst]} continue
+        lassign [center $inst] x1 y1
+        set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$tail eq "" || $distance < $best} {
+            set tail $inst
+            set best $distance
+        }
+    }
+    if {$tail eq ""} {
+        error "chains: chain $chain holds no register that reset sets"
+    }
+    set position [lsearch -exact $order $tail]
+    dict set chains $chain [linsert [lreplace $order $position $position] end $tail]
 }
 
 set hops 0.0
