@@ -352,6 +352,23 @@ skew:
 ir-total:
 	python3 scripts/ir_total.py --tile $(IR_TILE_REPORT) --top $(IR_TOP_REPORT)
 
+# Bus bits against horizontal tracks at every cut of the spine
+BUS_DEF    ?= $(TOP)/place.def
+BUS_REPORT ?= $(OWN)/bus_plan.rpt
+BUS_BAND   ?=
+
+.PHONY: bus-plan cell-kinds
+
+bus-plan:
+	@mkdir -p $(OWN)
+	python3 scripts/bus_plan.py --def $(BUS_DEF) --report $(BUS_REPORT) $(if $(BUS_BAND),--band-depth $(BUS_BAND))
+
+# The top's cells by kind and by the stage that added them
+CELL_STAGES := floorplan place chains cts grt route eco close final
+
+cell-kinds:
+	python3 scripts/cell_kinds.py $(TOP)/synth.v $(CELL_STAGES:%=$(TOP)/%.def)
+
 # Every own check runs, even after a failure.
 OWN_CHECKS := check-floorplan-tile check-floorplan-top scan-flush-tile scan-flush-top reset-x flat-timing skew ir-total gap-run
 

@@ -574,3 +574,45 @@ the spine over the second tile column. The runs of both outlines are
 recorded in ``runs/top_outline.rst``. The die area and the top's
 utilization stay open items of the top, and the block is built on the
 outline of the first table.
+
+8.1 Bus plan of the spine
+-------------------------
+
+The buses that cross a tile column are counted at every cut of the spine
+where a bus starts, ends or drops to a pin, against the horizontal tracks
+there: M2, M4 and M6 in the spine and M6 in a band 20 um deep over each
+tile row, less the supply straps. The worst cut of each region at
+placement is given in the following table as bits over tracks.
+
+===========  ====================  ====================  ====================
+Region       Outline as built      Signed-off tile,      Data flow on that
+                                   27-row spine (run L)  outline (run A3)
+===========  ====================  ====================  ====================
+Column 0     1,238 / 1,323 (0.94)  1,456 / 1,007 (1.45)  1,275 / 1,053 (1.21)
+Channel 0-1  1,430 / 1,321 (1.08)  1,721 / 1,005 (1.71)  1,124 / 1,053 (1.07)
+Column 1     1,269 / 1,312 (0.97)  1,621 / 1,053 (1.54)  1,451 / 1,029 (1.41)
+Channel 1-2  1,498 / 1,321 (1.13)  1,764 / 1,051 (1.68)  2,081 / 1,005 (2.07)
+Column 2     1,408 / 1,323 (1.06)  1,359 / 1,053 (1.29)  1,229 / 1,053 (1.17)
+Channel 2-3  1,419 / 1,268 (1.12)  1,535 / 1,051 (1.46)  1,054 / 1,051 (1.00)
+Column 3       925 / 1,323 (0.70)    927 / 1,029 (0.90)  1,023 / 1,029 (0.99)
+===========  ====================  ====================  ====================
+
+The outline as built routes at a worst share of 1.13, and 1.06 over a
+column. With the adapter and the configuration at the centre, the bits
+that must cross a cut over column 1 are about 1,000 (400 ``tap_data``,
+136 configuration, up to 156 samples, up to 68 symbols, 220 to 240 of
+sums, 6 of ``run`` and reset), a share near 0.97 of a 27-row spine before
+any clock, scan or local logic, which take 55 to 90 bits over a column of
+the outline as built. The centre's logic, 1,612 um2 of cells before
+repair, fills 80% of the rows of a central channel 12 um wide, which the
+legalizer could not place. No layout of the goal's size therefore met the
+entry to detailed routing, and the outline goals stay open with this
+count as their cause (run record "bus plan of the spine").
+
+Both ``tap_data`` and the tile configuration change only between segments.
+Sending ``tap_data`` in four beats of 100 bits and the configuration in
+eight beats of 17 bits, with a register stage in each tile, would take 419
+bits off every cut, and the gradients in two beats of 101 bits up to 101
+more per tile at each cut they cross. On run L the first two alone bring
+the columns to 1.03, 1.14 and 0.89, and with the gradients column 1 to
+about 0.9. This RTL change is proposed for review and has not been made.

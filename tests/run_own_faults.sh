@@ -119,5 +119,21 @@ expect_fail handoff_truncated_spef HANDOFF_READBACK \
     'timing_tile_ss_func: [0-9]+ drivers with loads have no parasitics in cdeq_tile_ss\.spef' \
     handoff-readback HANDOFF_DIR=$work/handoff HANDOFF_READS=timing_tile_ss_func
 
+# ---------------------------------------------------------------------------
+# Bus plan and cell kinds: hand-written cases with a net and a cell that fit
+# no group
+# ---------------------------------------------------------------------------
+
+for script in bus_plan cell_kinds; do
+    log=$work/$script.log
+    if BUS_FAULT_WORK=$work/bus_plan bash $cases/$script/run_fault.sh > "$log" 2>&1; then
+        passed=$((passed + 1))
+        printf '%-22s ok     %s\n' "$script" "$(tail -1 "$log")"
+    else
+        failed=$((failed + 1))
+        printf '%-22s FAILED see %s\n' "$script" "$log"
+    fi
+done
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
