@@ -170,10 +170,10 @@ set port_buffer    BUFx2_ASAP7_75t_R
 
 # Global placement holds the spine to this share of cells, so that its
 # tracks stay free for the buses and the rest goes to the channels and the
-# west end. With channels of 1.94 um of sites, part of the adapter, its
-# accumulators and broadcast register among them, then stands in the west
-# end, as the plan allows.
-set spine_density  40
+# west end. At 40% the spine over the third tile column kept 636 router
+# markers on M7, M4 and M6 after the chains changed, and its clock nets
+# went round the crowd there.
+set spine_density  35
 
 # ---------------------------------------------------------------------------
 # Clock tree
