@@ -60,7 +60,7 @@ NAMED = [
     (re.compile(r"^(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_\w+$"), re.compile(r"^TAPCELL"), "taps"),
     (re.compile(r"^(input|output)\d+$"), BUFFER, "ports"),
     (re.compile(r"^load_slew\d+$"), re.compile(r"^(BUF|INV)"), "electrical"),
-    (re.compile(r"^rebuffer\d+$"), re.compile(r"^(BUF|INV)"), "timing"),
+    (re.compile(r"^rebuffer\d+$"), re.compile(r"^(BUF|INV|CKINV)"), "timing"),
     (re.compile(r"^remap\d+$"), re.compile(r"^(?!DFF|SDF|TIE|TAPCELL|FILLER|DECAP|ICG)\w+_ASAP7_75t_"), "remap"),
     (re.compile(r"^hold\d+$"), re.compile(r"^(BUF|INV|HB)"), "hold"),
     (re.compile(r"^clkbuf_\w+$"), re.compile(r"^(BUF|INV)"), "clock_tree"),

@@ -77,6 +77,23 @@ if {[worst_slack -max] < 0} {
         [worst_slack -max] [worst_slack -min]]
 }
 
+# ---------------------------------------------------------------------------
+# Slew on the scan_en tree
+# ---------------------------------------------------------------------------
+
+# Both modes hold scan_en by case analysis, so the timer gives the buffers of
+# its tree no input slew: this stage read 249 ps at one of them where the
+# sign-off command, which propagates the port's transition, read 426 ps. The
+# tree is repaired once more with the case analysis lifted, and with its own
+# paths and the scan inputs untimed, so that only its slew and load change.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_false_path -to [get_pins -hierarchical */SI]
+repair_routes $close_setup_margin $close_hold_margin $slew_margin \
+    [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+set_case_analysis 0 [get_ports scan_en]
+puts [format "close: scan_en tree repaired, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
