@@ -33,8 +33,12 @@ south  M5     38    ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``,
 north  M7     25    ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
 =====  =====  ====  =====================================================
 
-``clk`` stands near the middle of the south edge. The scan pins on the
-north edge stand above the tiles whose chains they serve.
+``clk`` stands near the middle of the south edge, at the foot of the
+central channel. The configuration port, ``cfg_clk`` and both resets stand
+on the south edge under the configuration logic at the west end, where
+release 1.1 had them; the floorplan that would move them to the foot of
+the central channel was not adopted (specification, section 8.1). The scan
+pins on the north edge stand above the tiles whose chains they serve.
 
 3 Clocks
 ========
@@ -114,9 +118,9 @@ Chain    Clock        Content
 =======  ===========  ==================================================
 
 ``scan_out`` is driven by the last flip-flop of each chain, also in mode
-``func``. Chains 10 and 11 end on flip-flops without reset, so
-``scan_out[11:10]`` is unknown after reset until the first shift, and the
-chip must not use ``scan_out`` outside mode ``shift``.
+``func``. Every chain ends on a register that reset sets, so ``scan_out``
+is known once a reset has acted, but it follows the design's state in mode
+``func`` and the chip should use it in mode ``shift`` only.
 
 The clock gates are ICG cells with SE tied to ``scan_en``. With ``scan_en``
 held at 1, OpenSTA disables their CLK to GCLK arc and times no register
@@ -222,8 +226,6 @@ Die 68,214 um2 against the goal of      the chip's floorplan reserves the larger
 SRAM with a typical view alone and no   SS and FF figures through an SRAM, and power,
 layout                                  are estimates; the memory layout must be
                                         merged by the chip
-``scan_out[11:10]`` unknown after       ``scan_out`` is used in mode ``shift`` only
-reset
 Shift mode untimed by OpenSTA with      the chip's shift timing holds the ICG SE pins
 ``scan_en`` at 1                        at 0, as the read-back does
 Static drop computed with each macro's  a real tile draws its current along its

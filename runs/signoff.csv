@@ -1,32 +1,32 @@
 name,figure,value
 cdeq_tile,bench_cd_taps,13
 cdeq_tile,bench_segment_cycles,144
-cdeq_tile,cell_area_um2,4152.81
+cdeq_tile,cell_area_um2,4147.21
 cdeq_tile,core_area_um2,6106.25
 cdeq_tile,die_area_um2,6449.29
 cdeq_tile,excepted_endpoints,0
 cdeq_tile,exceptions,2
-cdeq_tile,hold_slack_ns,0.008752
+cdeq_tile,hold_slack_ns,0.008668
 cdeq_tile,period_ns,0.888
-cdeq_tile,power_mw,15.9807
-cdeq_tile,setup_slack_ns,0.031498
+cdeq_tile,power_mw,13.8334
+cdeq_tile,setup_slack_ns,0.031547
 cdeq_tile,synth_cells,25330
 cdeq_tile,timed_endpoints,11456
-cdeq_tile,wire_length_um,152622
+cdeq_tile,wire_length_um,151477
 cdeq_top,bench_cd_taps,13
 cdeq_top,bench_segment_cycles,144
-cdeq_top,cell_area_um2,4932.69
+cdeq_top,cell_area_um2,5073.85
 cdeq_top,core_area_um2,67417.9
 cdeq_top,die_area_um2,68213.4
 cdeq_top,die_aspect,2
 cdeq_top,excepted_endpoints,140
 cdeq_top,exceptions,22
-cdeq_top,hold_slack_ns,0.012141
+cdeq_top,hold_slack_ns,0.010224
 cdeq_top,max_delays_ns,10.888
 cdeq_top,period_ns,0.888
-cdeq_top,power_mw,203.944
+cdeq_top,power_mw,183.287
 cdeq_top,segment_cycles_excess,0
-cdeq_top,setup_slack_ns,0.014646
+cdeq_top,setup_slack_ns,0.002363
 cdeq_top,synth_cells,20563
 cdeq_top,timed_endpoints,33034
-cdeq_top,wire_length_um,757534
+cdeq_top,wire_length_um,826502

@@ -230,7 +230,32 @@ RTL has 20,563 standard cells. Of the 746 cells between the two counts,
 the adapter lost 803, and the other units, across whose borders synthesis
 optimises, gained 57.
 
-6 What was not checked
+6 Layout of release 1.2
+=======================
+
+The layout of release 1.2 (commit bc5ccb5, the chains ending on registers
+that reset sets and the spine held to 35%) was counted by the same
+command. Timing repair there also inserts clock inverters
+(``CKINVDCx16``), which the script now counts as its inverters. The
+totals are given in the following table beside those of release 1.1.
+
+==================================  ===========  ===========
+Kind                                Release 1.1  Release 1.2
+==================================  ===========  ===========
+Synthesized cells kept              19,354       19,345
+Hold buffers                        6,793        8,236
+Timing-repair buffers, inverters    5,614        5,702
+Timing-repair rebuilt logic         1,483        1,418
+Clock-tree buffers                  1,649        1,570
+Electrical-repair buffers           840          908
+Tie cells split by repair           894          894
+Port buffers                        361          361
+Tile clock trunk, padding           8            9
+Scan input buffers                  1            1
+Placed, without fill and taps       36,997       38,444
+==================================  ===========  ===========
+
+7 What was not checked
 ======================
 
 The 15 cells between the first synthesis and its repetition were not

@@ -228,3 +228,9 @@ um, channels 8.64 um), with the supply grid of ``top_ir.rst`` adapted to
 it: the M8 pitch is a quarter of the tile height and the spine (24.435
 um), so that the pairs still lie on the tiles' centre lines and the SRAMs'
 middles.
+
+A fourth way, the floorplan by the data flow with the adapter and the
+configuration logic at the centre, was judged by a count of the bus bits
+against the tracks at every cut of the spine. It is recorded, with the
+counts of the layout of record and of run L, in the run record "bus plan
+of the spine", and it stopped before detailed routing.
