@@ -47,14 +47,14 @@ pins on the north edge stand above the tiles whose chains they serve.
 asynchronous. The macro builds its own trees. The top's registers and the
 SRAM clock pins are balanced to the tiles' registers, so the chip sees one
 insertion delay for each clock, given in the following table from the flat
-timing of both levels (``make skew``, release 1.1).
+timing of both levels (``make skew``, release 1.2).
 
 ===========  ======  ==============  =====  ===========
 Clock        Corner  Insertion, ps   Mean   Spread, ps
 ===========  ======  ==============  =====  ===========
-``clk``      SS      437.7 to 501.9  479.4  64.2
-``clk``      FF      238.4 to 281.1  269.1  42.7
-``cfg_clk``  SS      129.7 to 134.5  133.4  4.7
+``clk``      SS      472.9 to 532.0  512.4  59.1
+``clk``      FF      251.8 to 307.4  289.8  55.7
+``cfg_clk``  SS      153.6 to 158.6  156.4  5.0
 ===========  ======  ==============  =====  ===========
 
 The Liberty models carry these delays in their arcs, so the chip's tree
@@ -67,8 +67,8 @@ The input and output budgets are those of *Fortepiano-CDEQ interface*,
 section 1, at an external driver of BUFx2_ASAP7_75t_R and loads of 5 fF, or
 10 fF on the symbol port. They count from the clock arrival at one register
 of the top, the one nearest the mean arrival of the top's own registers:
-in release 1.1 ``u_adapter.g_total[18].value[0]`` for ``clk`` and
-``u_cfg_rx.g_word[3].payload[0]`` for ``cfg_clk``. The final layout stage
+in release 1.2 ``u_adapter.g_broadcast[0].g_field[9].value[3]`` for
+``clk`` and ``u_cfg_rx.g_word[0].payload[11]`` for ``cfg_clk``. The final layout stage
 writes these names to ``build/cdeq_top/port_reference.txt``, and they move
 with the layout. The chip's own
 registers at these ports must meet the budgets against the same arrival.
@@ -133,16 +133,16 @@ behind them, so the hand-off read-back holds SE at 0 when it times mode
 
 VDD and VSS are pins on the M9 straps, 1.6 um wide at a pitch of 10.8 um,
 and the chip's grid connects to them from above. The macro draws
-203.9 mW in the workload run at the typical corner, 128 mW of it in the
-eight tiles, and each SRAM counts with the power of its typical view, so
-the figure is an estimate.
+183.3 mW in the workload run at SS, 110.7 mW of it in the eight tiles
+(13.8 mW each), and each SRAM counts with the power of its typical view,
+so the figure is an estimate.
 
 The static-drop budget of 2.5% on each rail is shared as 0.5% in the tile
-and 2.0% at the top, computed at the typical corner at 0.70 V with the
-workload's power, and fed from the M9 pins. In release 1.1 the tile reads
-0.23% and the top 1.60% on VDD (11.2 mV) and 1.49% on VSS, so the two
-levels add to 1.83% (``runs/top_ir.rst``). The chip's own drop from its
-bumps to the M9 pins comes on top of this budget.
+and 2.0% at the top, computed at SS (0.63 V, 100 C) with the workload's
+power at that corner, and fed from the M9 pins. In release 1.2 the tile
+reads 0.21% on both rails and the top 1.73% on VDD (10.9 mV) and 1.57% on
+VSS. The chip's own drop from its bumps to the M9 pins comes on top of
+this budget.
 
 8 Reserved M7 tracks
 ====================
@@ -165,8 +165,9 @@ The corners are listed in the following table.
 ======  ========  ===========  ==========================================
 Corner  Voltage   Temperature  Use
 ======  ========  ===========  ==========================================
-SS      0.63 V    100 C        setup, with 5% OCV and 25 ps uncertainty
-TT      0.70 V    25 C         power and static drop
+SS      0.63 V    100 C        setup, with 5% OCV and 25 ps uncertainty;
+                               power and static drop
+TT      0.70 V    25 C         typical figures
 FF      0.77 V    0 C          hold, with 5% OCV and 10 ps uncertainty
 ======  ========  ===========  ==========================================
 

@@ -1,10 +1,144 @@
 .. ==========================================================================
-.. release.rst : the make signoff runs of releases 1.1 and 1.0
+.. release.rst : the make signoff runs of releases 1.2, 1.1 and 1.0
 .. ==========================================================================
 
 ==============================
 Run record: releases
 ==============================
+
+Release 1.2
+===========
+
+Release 1.2 is commit cb7d8cf. Its layout is that of commit bf44b1f:
+every scan chain ends on a register that reset sets, the top's placement
+holds the spine to 35% of its cells, and the close stage repairs the
+``scan_en`` tree with its case analysis lifted. Power and the static drop
+are computed at SS on both levels. The outline is that of release 1.1.
+
+The layout
+----------
+
+With the new chains the top's layout at the spine density of release 1.1
+(40%) did not close: at global route the clock arrivals spread over 317
+ps and setup stood at -431 ps, and detailed routing left 674 markers,
+most in the spine over the third tile column (M7, M4 and M6). Two layouts
+were then started side by side with the spine held to 30% and 35% of its
+cells. The first routed with no marker but stood at -25.2 ps after the
+eco round and was stopped; the second routed with no marker and closed at
++8.7 ps setup and +10.4 ps hold in the layout's own timer. Its first record run then failed the
+electrical check on two pins of the ``scan_en`` tree (426 ps of slew
+against 320 ps), where the close stage had read 249 ps: case analysis
+holds ``scan_en`` in both modes, so the layout's timer gave the tree's
+buffers no input slew. The close stage now repairs that tree once more
+with the case analysis lifted, which left setup at +8.7 ps and hold at
++14.2 ps, and the electrical check passed.
+
+The runs
+--------
+
+Commit bf44b1f was cloned afresh to ``/work/rel3``, with ``build`` a link
+to an empty cache folder, and ``make tile top THREADS=8 CPUS=0-7`` rebuilt
+both levels from synthesis to GDS and their views. The layouts equal those
+of the runs in the work tree at 8 threads (the same final DEF, netlist and
+GDS of both levels). The figures of both levels were written to
+``runs/signoff.csv`` by ``--only`` runs with ``--record``, and the clone
+was brought to cb7d8cf, which rebuilt nothing. ``make signoff THREADS=8
+CPUS=0-7`` then ran the sign-off command on the tile and on the top and
+the own checks; ``make handoff`` and ``make own-faults`` ran in the same
+clone.
+
+Sign-off verdicts
+-----------------
+
+The sign-off command ended as follows on the two levels::
+
+    SIGNOFF PASS cdeq_tile: 27 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, goals, faults
+
+    SIGNOFF OPEN cdeq_top (not signed off): 29 passed; open: goals;
+    not applicable: frozen, antenna, rebuilt, faults
+
+The main figures are listed in the following table, from ``report.json``
+of each run.
+
+==============================  ==================  ========================
+Figure                          Tile                Top
+==============================  ==================  ========================
+Setup slack, SS, ``func``       +31.5 ps            +2.4 ps
+Hold slack, FF                  +8.67 ps            +10.2 ps
+Static drop at SS, VDD          0.21% (1.3 mV)      1.73% (10.9 mV)
+Static drop at SS, VSS          0.21% (1.3 mV)      1.57% (9.9 mV)
+Power, workload at SS           13.8 mW             183.3 mW (tiles 110.7 mW)
+Router markers                  0                   0
+DRC deck, judged rules          no violation        no violation
+LVS                             pass                pass
+Cells, synthesis                25,330              20,563
+Cells, placed                   --                  38,444
+Cell area                       4,147 um2           5,074 um2
+Die area                        6,449 um2           68,213 um2, open
+Wire length                     151,477 um          826,502 um
+Run time                        about 25 min        about 52 min
+==============================  ==================  ========================
+
+The top's only open item is its die-area goal, with its utilization, in
+``signoff/pending``; their cause is the count of the run record "bus plan
+of the spine".
+
+Own checks
+----------
+
+``make own-checks`` ran every check of the project, as listed in the
+following table.
+
+=====================  =======  ==================================================
+Check                  Verdict  Figures
+=====================  =======  ==================================================
+check-floorplan-tile   PASS     58.0% at the start, pins, layers, scan, SLVT 18.9%
+check-floorplan-top    FAIL     41.2% at the start against 53% (open); every other
+                                item passes; SLVT not reached
+scan-flush-tile        PASS     4 chains of 686
+scan-flush-top         PASS     12 chains: 8 of 2,744, 1,754, 1,754, 1,752, 194
+reset-x                PASS     RTL, synthesized and final netlists, 256 beats,
+                                no unknown output, ``scan_out`` included
+flat-timing            PASS     SS and FF, see below
+skew                   PASS     59.1 ps at SS, 55.7 ps at FF, against 100 ps
+ir-total               PASS     0.213% + 1.733% = 1.947% against 2.5%
+gap-run                PASS     seeds 1 and 2, RTL and final netlists, with the
+                                check of ``scan_out`` after reset
+=====================  =======  ==================================================
+
+The floorplan check of the top failed on the open utilization alone, which
+stopped that target before its SLVT count of the top. The same script run
+by hand in the same build gives 15.4% of the top's cells at placement and
+16.3% in the final DEF, and 24.2% in the tile's final DEF, against at most
+28%.
+
+The flat timing, in ps:
+
+==========  =========  =========  =========  =========
+Paths       SS setup   SS hold    FF setup   FF hold
+==========  =========  =========  =========  =========
+``run``     +145.6     +254.7     +464.4     +112.5
+tap_data    +29.9      +148.2     +426.4     +53.7
+in_valid    +17.4      +84.3      +216.5     +39.0
+==========  =========  =========  =========  =========
+
+Hand-off and fault cases
+------------------------
+
+``make handoff`` read the 22 views of both levels back: 22 views read, 0
+faults, HANDOFF_READBACK PASS. ``make own-faults`` ended with 12 passed, 0
+failed: each own check failed on its planted fault, among them the new
+cases of a chain whose ``scan_out[10]`` reads a register without reset
+(``scan_out is unknown after reset: 1x1111111111``), the bus plan's net
+that fits no group and the cell kinds' unknown instance.
+
+What was not run
+----------------
+
+``signoff run --release`` was not run, because the die-area goal stays
+open on the top. The gap run compares the final netlists without the
+cells' timing.
 
 Release 1.1
 ===========

@@ -65,6 +65,14 @@ Signed-off tile, run N          top    grt           -279                      3
 Signed-off tile, run Q          top    grt           -331                      45                            ``top_outline.rst``
 Commit 3961373, tile sign-off   tile   sign-off      +31.5    0       +8.75    0          0      4,153       ``release.rst``
 Commit 3961373, top sign-off    top    sign-off      +14.6    0       +12.1    0          0      4,933       ``release.rst``
+Bus plan, run L rebuilt         top    grt           -175                      64                            ``bus_plan.rst``
+Data flow, run A3               top    placement     -686                                                    ``bus_plan.rst``
+Data flow, run A4               top    placement                                                             ``bus_plan.rst``
+New chains, spine at 40%        top    route         -431                      0          674                ``release.rst``
+New chains, spine at 30%        top    eco           -25.2                     0          0                  ``release.rst``
+New chains, spine at 35%        top    close         +8.7    0        +10.4    0          0                  ``release.rst``
+Release 1.2, tile sign-off      tile   sign-off      +31.5   0        +8.67    0          0      4,147       ``release.rst``
+Release 1.2, top sign-off       top    sign-off      +2.4    0        +10.2    0          0      5,074       ``release.rst``
 ==============================  =====  ============  ======  =======  =======  =========  =====  ==========  ========================
 
 The overflow of the placed top is that of a trial global route. The bench
