@@ -79,7 +79,7 @@ DR-14  Core reset alone with the stream running.   medium    Only a restart, or 
        The plan does not say when configured                 default taps, loads the taps, clears  ``in_valid`` high, then packets of
        taps load, so a host cannot tell which                the segment count and selects CMA;    ``CMA_RADIUS`` alone and ``INIT_TAP``
        packet reacquires the link, and zero                  other packets leave all three; the    alone that change nothing, then a
-       default taps would never acquire.                     default centre taps are 1.0           restart that loads them.
+       default taps would never acquire.                     default main taps are 1.0             restart that loads them.
                                                              (specification 3.7).
 =====  ==========================================  ========  ====================================  ======================================
 

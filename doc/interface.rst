@@ -140,7 +140,9 @@ Mask bits at and above (T - 1) / 2 are ignored.
 
 ``INIT_TAP``\ i holds tap ``k`` of input polarization ``p`` of row ``r`` at
 ``i = 10r + 5p + k``. Its default is 0, except ``i = 2`` (row X, input X,
-k = 2) and ``i = 17`` (row Y, input Y, k = 2), which are 256 (I) and 0 (Q).
+k = 2) and ``i = 18`` (row Y, input Y, k = 3), which are 256 (I) and 0 (Q).
+Row Y's window ends one sample after row X's, so both default taps take X
+and Y from the same stream sample.
 
 ``RESTART`` is a command. Writing it as 1 restarts adaptation at the
 segment to which the packet applies (section 3.7 of the specification). It

@@ -156,7 +156,7 @@ class Registers:
         self.value = {address: 0 for address in self.width}
         self.value[CD_COEF + coefs - 1] = 127
         self.value[INIT_TAP + 2] = 256
-        self.value[INIT_TAP + 17] = 256
+        self.value[INIT_TAP + 18] = 256
         self.value[ADAPT_CTRL] = 0x016
         self.value[CMA_RADIUS] = 3379
         self.value[DD_SEGMENTS] = 16

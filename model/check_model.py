@@ -50,7 +50,8 @@ expect("cd mask above pairs", cdeq.cd_fir(impulse, 14, coefs, 0x30, taps), symme
 ramp = [(31, -32)] * 30
 expect("cd saturation", cdeq.cd_fir(ramp, 20, [(127, 0)] * 5, 0, taps), (127, -128))
 
-# butterfly with the default taps passes v[j - 2] of its own polarization
+# butterfly with the default taps passes v[j - 2] of its own polarization in
+# row X and v[j - 3] in row Y, whose window ends one sample later
 generator = random.Random(7)
 cd_x = [(generator.randint(-128, 127), generator.randint(-128, 127)) for _ in range(40)]
 cd_y = [(generator.randint(-128, 127), generator.randint(-128, 127)) for _ in range(40)]
@@ -58,7 +59,7 @@ init = cdeq.Registers(taps).init_taps()
 row_x = [cdeq.butterfly(init[:10], cd_x, cd_y, j) for j in range(4, 40)]
 row_y = [cdeq.butterfly(init[10:], cd_x, cd_y, j) for j in range(4, 40)]
 expect("butterfly row X", row_x, cd_x[2:38])
-expect("butterfly row Y", row_y, cd_y[2:38])
+expect("butterfly row Y", row_y, cd_y[1:37])
 
 # slicer and errors by hand
 expect("decisions", [cdeq.decide(v) for v in (-128, -33, -32, -1, 0, 31, 32, 127)],
@@ -100,9 +101,9 @@ blocks = model.run(samples, {0: off})
 wanted = []
 for k in range(2):
     for n in range(cdeq.SYMBOLS):
-        x = samples[cdeq.SEGMENT * k + 2 * n - 6] if cdeq.SEGMENT * k + 2 * n - 6 >= 0 else (0, 0, 0, 0)
-        y = samples[cdeq.SEGMENT * k + 2 * n - 5] if cdeq.SEGMENT * k + 2 * n - 5 >= 0 else (0, 0, 0, 0)
-        wanted.append(tuple(cdeq.rnd(127 * v, 5) for v in (x[0], x[1], y[2], y[3])))
+        index = cdeq.SEGMENT * k + 2 * n - 6
+        sample = samples[index] if index >= 0 else (0, 0, 0, 0)
+        wanted.append(tuple(cdeq.rnd(127 * v, 5) for v in sample))
 expect("segments out", len(blocks), 2)
 expect("symbol order", [s for block in blocks for s in block.symbols], wanted)
 beat = cdeq.output_beats(blocks[0])[0]
@@ -141,6 +142,51 @@ expect("radius packet: taps kept", first_symbols(plain[2]) == first_symbols(full
 expect("radius packet: index and mode", [(b.index, b.mode) for b in plain], [(b.index, b.mode) for b in full])
 plain = run_without(4)
 expect("initial taps: first segment changed", first_difference(plain, full), 6)
+
+# default registers on an undistorted, aligned DP-16QAM stream: raised-cosine
+# pulses (roll-off 0.5) at two samples per symbol, 4 units a level, X and Y
+# of a symbol taken at the same sample
+import gen_cases
+
+pulse = gen_cases.dispersed_pulse(0.0, 0.5)
+generator = random.Random(11)
+segments = 6
+symbol_count = segments * cdeq.SYMBOLS
+sent = [[complex(gen_cases.LEVELS[generator.randrange(4)], gen_cases.LEVELS[generator.randrange(4)])
+         for _ in range(2)] for _ in range(symbol_count)]
+aligned = []
+for i in range(segments * cdeq.SEGMENT):
+    sample = []
+    for p in range(2):
+        total = 0j
+        for offset in range(-gen_cases.PULSE_SPAN, gen_cases.PULSE_SPAN + 1):
+            if (i - offset) % 2 == 0 and 0 <= (i - offset) // 2 < symbol_count:
+                total += sent[(i - offset) // 2][p] * pulse[offset]
+        for part in (total.real, total.imag):
+            level = round(4.0 * part + 0.25 * gen_cases.gaussian(generator))
+            sample.append(max(-32, min(31, level)))
+    aligned.append(tuple(sample))
+blocks = cdeq.Model(taps).run(aligned, {})
+decided = [tuple(cdeq.decide(v) // 16 for v in symbol) for block in blocks[1:5] for symbol in block.symbols]
+first = cdeq.SYMBOLS
+
+
+def errors(out, source, turn, delay):
+    count = 0
+    for g, symbol in enumerate(decided):
+        m = first + g - delay
+        if not 0 <= m < symbol_count:
+            return len(decided)
+        want = sent[m][source] * 1j ** turn
+        if complex(symbol[2 * out], symbol[2 * out + 1]) != want:
+            count += 1
+    return count
+
+
+for out, name in ((0, "X"), (1, "Y")):
+    best = min(errors(out, source, turn, delay) for source in range(2) for turn in range(4)
+               for delay in range(0, 12))
+    expect("aligned stream, default taps: %s decision errors" % name, best, 0)
 
 passed = sum(1 for _, ok in results if ok)
 failed = len(results) - passed

@@ -110,11 +110,11 @@ def channel_stream(channel, segments, taps):
         symbols[n] = [complex(LEVELS[int(4 * generator.random())], LEVELS[int(4 * generator.random())])
                       for _ in range(2)]
 
-    # Transmit X on the samples that reach the row X centre tap, and Y one
-    # sample later. The dispersion filter delays by (T - 1) / 2 samples.
+    # X and Y of a symbol share a sample, which reaches the centre taps of
+    # both rows. The dispersion filter delays by (T - 1) / 2 samples.
     received = [[0j] * (length + 2) for _ in range(2)]
     for p in range(2):
-        delay = p + (taps - 1) // 2 % 2
+        delay = (taps - 1) // 2 % 2
         for i in range(-1, length + 1):
             total = 0j
             centre = (i - delay) // 2
@@ -197,7 +197,7 @@ def adapt_ctrl(mu, enable, restart=False):
 def identity_taps(gain):
     taps = [(0, 0)] * cdeq.TAP_COUNT
     taps[2] = (gain, 0)
-    taps[17] = (gain, 0)
+    taps[18] = (gain, 0)
     return taps
 
 
@@ -319,6 +319,16 @@ def case_reacquire(taps):
     return channel_stream(channel, 11, taps), words
 
 
+def case_restart_gap(taps):
+    # The restart applies from segment 1. The testbench sends the INIT_TAP
+    # packet while that restart waits for its first gradient, so the packet
+    # applies from segment 2 and no restart of this stream uses it.
+    channel = link(10, 0.0, 0.35, -0.5, 0.04, 0.5)
+    restart = packets(cdeq.ADAPT_CTRL, [adapt_ctrl(4, 1, restart=True)])
+    late = packets(cdeq.INIT_TAP + 17, tap_words([(100, -60)]))
+    return channel_stream(channel, 6, taps), {1: restart, 2: late}
+
+
 CASES = (
     ("workload", case_workload),
     ("core_reset", case_core_reset),
@@ -329,6 +339,7 @@ CASES = (
     ("defaults", case_defaults),
     ("short_reset", case_short_reset),
     ("reacquire", case_reacquire),
+    ("restart_gap", case_restart_gap),
 )
 
 

@@ -31,9 +31,11 @@ module cdeq_adapter
 
   localparam logic [3:0] MU_DEFAULT = 4'd6;
 
-  // Taps 2 (row X, input X) and 17 (row Y, input Y) start at 1.0, so their
-  // I fields, 4 and 14 of their rows, start at 256 and 64 * 256.
-  localparam int UNITY_FIELD [ROWS] = '{4, 14};
+  // Taps 2 (row X, input X, k = 2) and 18 (row Y, input Y, k = 3) start at
+  // 1.0, so their I fields, 4 and 16 of their rows, start at 256 and
+  // 64 * 256. Row Y's window ends one sample later, so k = 3 takes the
+  // sample of row X's k = 2.
+  localparam int UNITY_FIELD [ROWS] = '{4, 16};
 
   // The tiles run in lockstep and their valid and row flags are equal, so
   // the flags of tile 0 stand for all eight.
@@ -135,6 +137,7 @@ module cdeq_adapter
   logic                       restart_held;
   logic                       first;
   logic                       restart_now;
+  logic                       restart_row_y;
   logic                       enable_next;
   logic [3:0]                 mu_active;
   logic                       enable_active;
@@ -178,10 +181,10 @@ module cdeq_adapter
       mu_active     <= MU_DEFAULT;
       enable_active <= 1'b1;
       add_5         <= '0;
-      restart_done  <= 1'b0;
+      restart_row_y <= 1'b0;
     end else begin
-      valid_5      <= valid_4;
-      restart_done <= restart_now;
+      valid_5       <= valid_4;
+      restart_row_y <= restart_now;
       if (first) begin
         enable_active <= enable_held;
         mu_active     <= mu_held;
@@ -218,7 +221,12 @@ module cdeq_adapter
   // old row Y, which the tiles use in the step between.
   logic [ROWS-1:0] restart_row;
 
-  assign restart_row = {restart_done, restart_now};
+  assign restart_row = {restart_row_y, restart_now};
+
+  // The flag holds over withheld steps, so the configuration registers see
+  // it only at the edge at which row Y loads. Released earlier, they could
+  // take a packet that changes the initial taps before that load.
+  assign restart_done = restart_row_y & run;
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     logic row_clk;

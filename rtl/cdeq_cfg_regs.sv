@@ -308,7 +308,7 @@ module cdeq_cfg_regs
 
     always_ff @(posedge tap_clk) begin
       if (rst) begin
-        value <= (i == 2 || i == 17) ? TAP_UNITY : 20'd0;
+        value <= (i == 2 || i == 18) ? TAP_UNITY : 20'd0;
       end else begin
         value <= slot_data[(int'(ADDR_TAP) + i) % DEPTH];
       end

@@ -37,8 +37,8 @@ leaves room for, and this stays open in ``signoff/pending``.
 Changes after the freeze
 ========================
 
-The RTL has changed twice since the freeze, for the reasons given in the
-following table.
+The RTL has changed three times since the freeze, for the reasons given in
+the following table.
 
 ==========  ================================  ===============================
 Release     Change                            Reason
@@ -56,6 +56,16 @@ Release     Change                            Reason
             multipliers goes; a restart       the loop, ``H(n)`` and the
             loads row Y's initial taps one    model unchanged; the restart
             step after row X's (DR-21)        order is design review DR-21
+1.4         row Y's default initial tap       failing tests: with the default
+            moves from k = 2 to k = 3         registers an aligned DP-16QAM
+            (``INIT_TAP`` 18), the sample     stream left 80% of the Y
+            of row X's k = 2; the             decisions wrong (model check);
+            configuration registers take      a packet sent while a restart
+            a waiting restart's end only at   waited reached row Y's initial
+            the edge at which row Y loads     taps when the step after row
+                                              X's load was withheld by two
+                                              cycles or more (``restart``
+                                              run, gaps of 2 and 3)
 ==========  ================================  ===============================
 
 The change of release 1.3 gives the following cell counts from synthesis.

@@ -171,6 +171,9 @@ module cdeq_tb;
   bit          x_check_on;
   bit          x_reported [5];
 
+  string       sub_run;
+  int          sub_run_misses;
+
   // cfg_clk side
   int          cfg_iter;
   real         cfg_edge_time;
@@ -526,6 +529,9 @@ module cdeq_tb;
       x_reported[i] = 1'b0;
     end
 
+    sub_run = "";
+    sub_run_misses = 0;
+
     cfg_iter = 0;
     cfg_edge_time = 0.0;
     cfg_rst_target = 1'b0;
@@ -706,6 +712,23 @@ module cdeq_tb;
     end
   endtask
 
+  // A sub-run reports only its first differing beat and word, so that the
+  // later sub-runs of the same run are still reached.
+  task automatic note_sub_run_miss(logic [127:0] expected, logic [127:0] got);
+    int word;
+    sub_run_misses++;
+    if (sub_run_misses > 1) begin
+      return;
+    end
+    word = 0;
+    while (word < 3 && got[32 * word +: 32] === expected[32 * word +: 32]) begin
+      word++;
+    end
+    fail($sformatf("%s, %s: first mismatch at output beat %0d (segment %0d, beat %0d), word %0d (symbol %0d): expected %h, got %h",
+                   case_name[out_slot], sub_run, out_index, out_index / BEATS, out_index % BEATS, word,
+                   4 * (out_index % BEATS) + word, expected[32 * word +: 32], got[32 * word +: 32]));
+  endtask
+
   task automatic core_sample();
     logic ready_now;
     logic valid_now;
@@ -848,8 +871,12 @@ module cdeq_tb;
         expected = out_mem[out_base[out_slot] + out_index];
         if (data_now !== expected) begin
           mismatches++;
-          fail($sformatf("mismatch in case %s, output beat %0d (segment %0d, beat %0d): expected %h, got %h",
-                         case_name[out_slot], out_index, out_index / BEATS, out_index % BEATS, expected, data_now));
+          if (sub_run != "") begin
+            note_sub_run_miss(expected, data_now);
+          end else begin
+            fail($sformatf("mismatch in case %s, output beat %0d (segment %0d, beat %0d): expected %h, got %h",
+                           case_name[out_slot], out_index, out_index / BEATS, out_index % BEATS, expected, data_now));
+          end
         end
         segment = out_index / BEATS;
         if (out_slot == 0 && segment < SEG_DEPTH) begin
@@ -1451,6 +1478,68 @@ module cdeq_tb;
     end
   endtask
 
+  // Restart of segment 1 with its row Y load withheld. The first gradient
+  // reaches the eight-tile sum, and row X loads, in the step of beat 18 of
+  // segment 2, so the gap before beat 19 withholds the row Y load. INIT_TAP
+  // 17 is written while the restart waits, and row Y must still load the
+  // taps of segment 1's boundary.
+  task automatic restart_gap_test(int gap);
+    int held_beat;
+    int resume_beat;
+    real resume_time;
+    int cycles;
+
+    held_beat = 2 * BEATS + 2;
+    resume_beat = 2 * BEATS + 19;
+    sub_run = $sformatf("gap %0d", gap);
+    sub_run_misses = 0;
+
+    // fresh start on the gap case
+    out_switch_slot = 1;
+    out_switch_pending = 1'b1;
+    in_switch_slot = 1;
+    in_switch_limit = held_beat;
+    in_switch_pending = 1'b1;
+    pulse_core_reset(reset_ns);
+
+    // restart packet during the load of segment 1
+    wait_beat(BEATS + 8);
+    @(posedge cfg_clk);
+    push_cfg(1, 1);
+    wait_cfg_sent();
+
+    // INIT_TAP packet, parked before beat 2 of segment 2
+    wait_beat(held_beat);
+    @(posedge cfg_clk);
+    push_cfg(1, 2);
+    wait_cfg_sent();
+    wait_core(60);
+
+    // beats 2 to 18 back to back, then the gap before beat 19
+    park_limit = resume_beat;
+    resume_time = $realtime;
+    wait_beat(resume_beat);
+    wait_core(gap);
+    park_limit = in_count[1];
+    wait_beat(resume_beat + 1);
+    cycles = int'(($realtime - resume_time) / period_ns);
+    if (cycles != 18 + gap) begin
+      fail($sformatf("%s: beats 2 to 19 of segment 2 took %0d cycles, not 18 + %0d", sub_run, cycles, gap));
+    end
+
+    // rest of the stream and drain
+    out_expect = outputs_for(1, segments_in(1));
+    wait_beat(park_limit);
+    flush_on = 1'b1;
+    while (out_index < out_expect) begin
+      @(posedge clk);
+    end
+    flush_on = 1'b0;
+    wait_core(2 * (BEATS + overlap));
+    $display("restart_gap, %s: %0d output beats compared, %0d mismatches", sub_run, out_index, sub_run_misses);
+    sub_run = "";
+  endtask
+
   initial begin : sequencer
     setup_done = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1492,8 +1581,12 @@ module cdeq_tb;
       "gaps", "backpressure", "reset_x": begin
         load_case(0, "workload", 0, 0);
       end
-      "workload", "cfg_reset", "masked", "saturation", "restart", "defaults": begin
+      "workload", "cfg_reset", "masked", "saturation", "defaults": begin
         load_case(0, test_name, 0, 0);
+      end
+      "restart": begin
+        load_case(0, test_name, 0, 0);
+        load_case(1, "restart_gap", IN_DEPTH / 2, OUT_DEPTH / 2);
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -1533,6 +1626,12 @@ module cdeq_tb;
       end
       "reset_x": begin
         stream_case(0, 3, 1'b0, -1);
+      end
+      "restart": begin
+        stream_case(0, segments_in(0), 1'b0, -1);
+        for (int gap = 1; gap <= 3; gap++) begin
+          restart_gap_test(gap);
+        end
       end
       default: begin
         stream_case(0, segments_in(0), 1'b0, -1);
