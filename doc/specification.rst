@@ -398,9 +398,9 @@ East             One column of four reorder SRAMs, pins facing west, with the
 ===============  =============================================================
 
 The tile routes M2 to M5 with supply straps on M5. The top routes signals up
-to M7 and reserves one third of the M7 tracks in evenly spaced vertical
-bands for chip routes; no shape of the top, signal or supply, lies on M7
-in a band. M8 and M9 form the supply mesh.
+to M7 and reserves at least a third of the M7 tracks for chip routes, in
+vertical bands at a pitch of 21.6 um, one in each whole pitch of the
+width; no shape of the top, signal or supply, lies on M7 in a band. M8 and M9 form the supply mesh.
 
 The static IR-drop budget of 2.5% is shared as 0.5% in the tile and 2.0% at
 the top. Every target holds at SS (0.63 V, 100 C), so power and the static

@@ -665,8 +665,8 @@ measure {layers.top} {
     report layers.top "M$highest" "M$planned_top" [verdict [expr {$highest == $planned_top}]]
 }
 
-# One third of the M7 tracks lie under routing blockages, in bands that
-# span the core and repeat at an even pitch.
+# At least a third of the M7 tracks lie under routing blockages, in bands
+# that span the core and repeat at an even pitch.
 if {$level eq "top"} {
     measure {layers.m7} {
         set m7     [$tech findLayer M7]
@@ -747,8 +747,9 @@ if {$level eq "top"} {
         }
         report layers.m7 [format "%.1f%% of %d tracks, %d bands, %d supply shapes in them" \
                 $share [llength $grid_x] [llength $bands] [llength $intruders]] \
-            "33.3% +- 2, even bands, clear" \
-            [verdict [expr {abs($share - 100.0 / 3) <= 2.0 && ![llength $uneven] && ![llength $short]
+            "a third to 35.3%, even bands, clear" \
+            [verdict [expr {3 * $covered >= [llength $grid_x] && $share <= 100.0 / 3 + 2.0
+                            && ![llength $uneven] && ![llength $short]
                             && ![llength $intruders]}]] \
             [concat $uneven $short $intruders]
     }

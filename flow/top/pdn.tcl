@@ -498,6 +498,10 @@ proc copy_stack {swire stack_shapes x mesh_low} {
 set strap_step [expr {round($strap_pitch * $dbu)}]
 set mesh_step  [expr {round($mesh_pitch * $dbu)}]
 set added 0
+
+# Only whole mesh straps count. The grid also holds a 40 nm M8 sliver below
+# the spine's pair, which feeds no rows and takes no stack.
+set mesh_dbu [expr {round($mesh_width * $dbu)}]
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
     set mesh {}
     set straps {}
@@ -507,7 +511,7 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
     foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
             set layer [shape_layer $sbox]
-            if {$layer eq "M8" && ![$sbox isVia]} {
+            if {$layer eq "M8" && ![$sbox isVia] && [$sbox getDY] >= $mesh_dbu} {
                 lappend mesh [list [$sbox yMin] [$sbox yMax]]
             } elseif {$layer eq "M5" && ![$sbox isVia]} {
                 dict lappend straps [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [list [$sbox yMin] [$sbox yMax]]

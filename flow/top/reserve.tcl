@@ -2,16 +2,19 @@
 # reserve.tcl : M7 bands kept free for chip routes
 # ===========================================================================
 
-# One third of the M7 tracks, in vertical bands at an even pitch, is
+# At least a third of the M7 tracks, in vertical bands at an even pitch, is
 # blocked for the top's own routes and left to the chip. Band edges lie
 # halfway between tracks.
 set layer  [[[ord::get_db] getTech] findLayer $reserve_layer]
 set die    [$block getDieArea]
 lassign [[$block findTrackGrid $layer] getGridPatternX 0] first count step
 
-set band_tracks  [expr {round($reserve_pitch * $reserve_share * $dbu / $step)}]
+# Bands stand only in whole pitches, so each takes its part of the share of
+# every track on the die, rounded up, and the bands together hold at least
+# that share.
 set pitch_tracks [expr {round($reserve_pitch * $dbu / $step)}]
 set bands [expr {$count / $pitch_tracks}]
+set band_tracks  [expr {int(ceil($count * $reserve_share / $bands))}]
 set start [expr {($count - $bands * $pitch_tracks) / 2 + ($pitch_tracks - $band_tracks) / 2}]
 
 set reserved_bands {}
