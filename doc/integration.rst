@@ -98,7 +98,8 @@ Reset           Minimum width                  Order
                                                traffic
 ==============  =============================  =====================================
 
-Both clocks must run while a reset is low. At power-up both resets are
+Both clocks must run while a reset is low and until ``cfg_ready`` has risen
+after it. At other times either clock may stop. At power-up both resets are
 held low together and may be released in either order. ``cfg_ready`` rises
 within 16 ``cfg_clk`` cycles of the later release, and a configuration
 packet may start in the first cycle in which it is high. A shorter
@@ -118,10 +119,10 @@ written to ``build/cdeq_top/scan_chains.txt`` and
 =======  ===========  ==================================================
 Chain    Clock        Content
 =======  ===========  ==================================================
-0 to 7   ``clk``      the four chains of tile 0 to 7 in series, 2,744
+0 to 7   ``clk``      the four chains of tile 0 to 7 in series, 2,544
                       flip-flops each
-8 to 10  ``clk``      the top's own ``clk`` flip-flops, 1,754, 1,754 and
-                      1,752
+8 to 10  ``clk``      the top's own ``clk`` flip-flops, 1,689, 1,689 and
+                      1,687
 11       ``cfg_clk``  the top's own 194 ``cfg_clk`` flip-flops
 =======  ===========  ==================================================
 
@@ -133,7 +134,7 @@ is known once a reset has acted, but it follows the design's state in mode
 The clock gates are ICG cells with SE tied to ``scan_en``. With ``scan_en``
 held at 1, OpenSTA disables their CLK to GCLK arc and times no register
 behind them, so the hand-off read-back holds SE at 0 when it times mode
-``shift`` (``runs/handoff.rst``). The Liberty models are written in mode
+``shift`` (run record "hand-off read-back"). The Liberty models are written in mode
 ``func`` alone.
 
 7 Supply and static drop
@@ -162,7 +163,7 @@ The macro routes signals on M1 to M7 and keeps one third of the M7 tracks
 free for chip routes across it, in 16 vertical bands of 113 tracks at a
 pitch of 21.6 um. No shape of the top, signal or supply, lies on M7 in a
 band, and the abstract leaves all 1,921 band tracks open
-(``runs/handoff.rst``). The rest of M7, M8 and M9 are obstructions, except
+(run record "hand-off read-back"). The rest of M7, M8 and M9 are obstructions, except
 the supply pins on M9.
 
 9 Timing models and corners
@@ -222,8 +223,13 @@ beats to drain the last segment.
 
 The block holds every value while ``in_valid`` is low, so the sender may
 pause at any beat. Output is bit-identical with and without such gaps
-(``runs/gap_run.rst``). A configuration change that must land on a known
+(run record "gap run on the top"). A configuration change that must land on a known
 segment is sent while the stream is parked within that segment's load.
+After a restart the core takes no packet until beat 19 of the next
+segment's load, and ``cfg_ready`` stays low while the stream is parked
+before that beat (*Fortepiano-CDEQ interface*, section 2). A change that
+follows a restart is therefore sent with the stream parked after beat 19 of
+that load, or the stream is resumed without waiting for ``cfg_ready``.
 
 12 Known weaknesses
 ===================

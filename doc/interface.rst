@@ -63,8 +63,9 @@ Bits       Field
 
 A beat leaves in every cycle in which ``out_valid`` and ``out_ready`` are both
 high. ``out_valid`` is a register, and ``out_data`` does not change while
-``out_valid`` is high and ``out_ready`` is low. Beat ``q`` (0 to 127) of a
-segment carries symbols ``4q`` to ``4q + 3``, symbol ``4q + i`` in
+``out_valid`` is high and ``out_ready`` is low. Once high, ``out_valid``
+stays high until the beat leaves, except in a core reset. Beat ``q`` (0 to
+127) of a segment carries symbols ``4q`` to ``4q + 3``, symbol ``4q + i`` in
 ``out_data[32i +: 32]`` with the fields of the following table.
 
 =========  ===========
@@ -106,16 +107,18 @@ Data word ``i`` (0 to N - 1) writes the register at address + i. A packet is
 applied only when all its words have been taken, all its registers in the
 same cycle. A header that arrives before a packet is complete drops that
 packet and starts a new one. Data words outside a packet are discarded.
-Writes to addresses outside the register map are discarded.
+Writes to addresses outside the register map are discarded. The address
+does not wrap, and a word past 0xFF is discarded.
 
 The core takes a packet's last word within 40 ``clk`` cycles after the port
-accepts it, when no earlier packet is waiting. A packet that the core has
-taken takes effect at the first segment boundary after that, in every tile
-at once. A segment boundary is the first step of a period, and the settings
-then apply to the segment that period processes, which is the segment whose
-load the boundary ends. So a packet that is complete while the load of
-segment k is still unfinished (in particular while the stream is parked with
-``in_valid`` low) applies from segment k on.
+accepts it, when no earlier packet and no restart is waiting (section 2). A
+packet that the core has taken takes effect at the first segment boundary
+after that, in every tile at once. A segment boundary is the first step of a
+period, and the settings then apply to the segment that period processes,
+which is the segment whose load the boundary ends. So, unless a restart is
+waiting, a packet that is complete while the load of segment k is still
+unfinished (in particular while the stream is parked with ``in_valid`` low)
+applies from segment k on.
 
 2 Configuration registers
 =========================
@@ -134,6 +137,9 @@ Address    Name             Bits   Default     Function
 0x32       ``DD_SEGMENTS``  16     16          valid segments in CMA mode after a restart
 =========  ===============  =====  ==========  =========================================
 
+Data bits above a register's width, and bits 7:5 of ``ADAPT_CTRL``, are
+ignored.
+
 ``CD_COEF``\ m exists for m = 0 to (T - 1) / 2. Its default is 0, except
 the centre coefficient (m = (T - 1) / 2), which is 127 (I) and 0 (Q).
 Mask bits at and above (T - 1) / 2 are ignored.
@@ -147,9 +153,16 @@ and Y from the same stream sample.
 ``RESTART`` is a command. Writing it as 1 restarts adaptation at the
 segment to which the packet applies (section 3.7 of the specification). It
 is not stored, and ``MU`` and ``ADAPT_EN`` take the values written with it.
-While a restart is waiting for the first gradient of its segment, the core
-takes no packet, so the initial taps that a restart loads are always those
-of the boundary at which it applied.
+
+From the boundary at which a restart applies until the first gradient of its
+segment, the core takes no packet. Packets taken before that boundary apply
+with the restart, so the initial taps that a restart loads are always those
+of its own boundary. That gradient reaches the eight-tile sum with beat 18
+of the next segment's load, and the core takes packets again once beat 19
+has been taken, the step in which row Y loads. Until then the parser holds
+at most one packet and the port's FIFO 8 more words, and once the FIFO is
+full the port holds ``cfg_ready`` low. A stream parked before that beat
+therefore keeps ``cfg_ready`` low for as long as it is parked.
 
 A new ``DD_SEGMENTS`` value is compared with the running segment index from
 the boundary at which it applies, so it can move the switch to
@@ -177,9 +190,13 @@ follows, with zero history, default registers and the default initial taps.
 Output beats still held in the reorder buffer are lost. After either reset,
 ``cfg_ready`` rises again within 16 ``cfg_clk`` cycles of the later of the two
 reset releases, and a packet may begin in the first cycle in which it is
-high. A packet that the core had not taken whole when either reset took
-effect is dropped whole, and words accepted before ``cfg_ready`` fell during
-a core reset are discarded.
+high.
+
+A core reset drops every packet not yet applied, and words accepted before
+``cfg_ready`` fell during a core reset are discarded. A configuration reset
+drops whole every packet that the port had not accepted whole when the reset
+took effect. A packet accepted whole by then, at that ``cfg_clk`` edge
+included, may still be applied.
 
 The minimum width of ``rst_n`` makes ``cfg_ready`` fall before ``rst_n``
 rises, so every word accepted after a core reset is kept and applied. The
@@ -211,7 +228,7 @@ Reorder read meets a write to the same half        cannot happen: a half is writ
                                                    last beat has been read, or steps are withheld
 Corner-turn read meets a write to the same word    cannot happen: overlap reads of a half precede
                                                    the writes of the next segment to it
-Packet meets a reset                               dropped whole, see section 3
+Packet meets a reset                               see section 3
 Core reset meets output beats in the reorder       beats not yet taken are lost
 =================================================  ==================================================
 
@@ -241,7 +258,8 @@ Port                Dir  Width    Function                                      
 ``ctl_radius``      in   16       CMA radius R                                   input 0.30
 ``tap_data``        in   200      taps of the row in use, term 5p + k at         input 0.60
                                   ``[20(5p+k) +: 20]``, 9:0 I, 19:10 Q
-``grad_data``       out  200      gradient term 5p + k at ``[20(5p+k) +: 20]``   output 0.35
+``grad_data``       out  200      gradient term 5p + k at ``[20(5p+k) +: 20]``,  output 0.35
+                                  9:0 I, 19:10 Q
 ``grad_row``        out  1        0 row X, 1 row Y                               output 0.35
 ``grad_valid``      out  1        gradient of a valid output                     output 0.35
 ``sym_data``        out  16       soft output, 7:0 I, 15:8 Q                     output 0.30

@@ -221,7 +221,8 @@ A restart (bit ``RESTART`` of ``ADAPT_CTRL``) sets the index of the segment
 to which it applies to 0. In the update by that segment's first valid
 gradient, the accumulators of both rows are replaced by the initial taps
 (``a = 64 h0``) before the gradient is added. ``MU`` and ``ADAPT_EN`` apply
-from the first valid gradient of the segment to which they apply.
+from the first valid gradient of the segment to which they apply. The
+initial taps are loaded with ``ADAPT_EN`` at 0 too, and then held.
 
 The top loads the initial taps of row X in the step before that first
 gradient is added, and those of row Y one step later, in which row Y takes
@@ -311,17 +312,16 @@ it rises. Every other flip-flop resets synchronously, because the kit's scan
 flip-flops have no asynchronous reset.
 
 A core reset alone returns the datapath and the configuration registers to
-their defaults and drops any packet that the core has not taken whole. A
-configuration reset alone leaves the configuration registers as they are
-and drops any packet that the core has not taken whole. The configuration
-FIFO is cleared on both sides by a handshake between the domains, and
-neither pointer is reset by one side alone. ``cfg_ready`` is low while the
-configuration side is in reset, falls within 5 ``cfg_clk`` cycles of a core
-reset taking effect, and stays low until the handshake has finished.
+their defaults, and a configuration reset alone leaves the configuration
+registers as they are. The configuration FIFO is cleared on both sides by
+a handshake between the domains, and neither pointer is reset by one side
+alone. ``cfg_ready`` is low while the configuration side is in reset, falls
+within 5 ``cfg_clk`` cycles of a core reset taking effect, and stays low
+until the handshake has finished.
 ``rst_n`` must stay low for at least 6 ``cfg_clk`` cycles (12 ns), so that
 ``cfg_ready`` has fallen before the core reset ends and no word accepted
-after it is cleared. The derivation is given in *Fortepiano-CDEQ
-interface*, section 3.
+after it is cleared. The derivation, and the packets that each reset drops,
+are given in *Fortepiano-CDEQ interface*, section 3.
 
 5.3 Modes
 ---------
@@ -365,8 +365,7 @@ CLEAR      1             stopped, the packet in progress dropped, the     RUN on
 
 The handshake relies on each level of ``rx_clear`` lasting longer than a
 ``clk`` period and on ``core_clear`` staying low for 3 ``clk`` cycles, longer
-than a ``cfg_clk`` period. Both hold at the specified periods. A packet whose
-last word the core reads before it sees ``rx_clear`` may still be applied.
+than a ``cfg_clk`` period. Both hold at the specified periods.
 
 6 Floorplan
 ===========
@@ -427,7 +426,7 @@ which sits at the middle of the tile's spine edge. The top's registers and
 SRAM clock pins are balanced to the tile's insertion delay, so that skew
 across both levels stays within 100 ps.
 
-Each tile has four scan chains of 636 flip-flops (686 before release 1.3),
+Each tile has four scan chains of 636 flip-flops,
 stitched by location. Chain i takes the i-th horizontal band of the tile
 from the south and runs west to east in columns 4 um wide. The top's own
 chains never mix clocks, and none ends on the first stage of a
