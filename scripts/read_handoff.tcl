@@ -441,11 +441,15 @@ proc reserved_tracks {master} {
     set free_of_obstruction [expr {$count - [tcl::mathop::+ {*}$taken_by_obstruction]}]
     set free [expr {$count - [tcl::mathop::+ {*}$taken]}]
 
-    # Bands placed as the floorplan placed them
-    set band_tracks  [expr {round($band_pitch * $share * $::dbu / $step)}]
+    # Bands placed as the floorplan placed them: one in each whole pitch,
+    # together at least the share of every track and one track more a band,
+    # each with its west edge where a band of the share of its own pitch
+    # would stand
     set pitch_tracks [expr {round($band_pitch * $::dbu / $step)}]
     set bands [expr {$count / $pitch_tracks}]
-    set start [expr {($count - $bands * $pitch_tracks) / 2 + ($pitch_tracks - $band_tracks) / 2}]
+    set share_tracks [expr {round($pitch_tracks * $share)}]
+    set band_tracks  [expr {$bands ? int(ceil($count * $share / $bands)) + 1 : 0}]
+    set start [expr {($count - $bands * $pitch_tracks) / 2 + ($pitch_tracks - $share_tracks) / 2}]
     set reserved 0
     set open 0
     set closed {}
