@@ -21,16 +21,16 @@ macro.
 ======
 
 Every signal pin lies on one edge, as the following table gives from the
-hand-off abstract of release 1.3. On the west and east edges the pin
+hand-off abstract of release 1.4. On the west and east edges the pin
 placer uses both of the layers that it is given, M4 and M6.
 
 =====  ==========  ====  =====================================================
 Edge   Layers      Pins  Ports
 =====  ==========  ====  =====================================================
-west   M4 116, M6  194   ``in_valid``, ``in_data[191:0]``, ``in_ready``
-       78
-east   M4 73, M6   130   ``out_valid``, ``out_data[127:0]``, ``out_ready``
-       57
+west   M4 114, M6  194   ``in_valid``, ``in_data[191:0]``, ``in_ready``
+       80
+east   M4 76, M6   130   ``out_valid``, ``out_data[127:0]``, ``out_ready``
+       54
 south  M5          38    ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``,
                          ``cfg_valid``, ``cfg_data[31:0]``, ``cfg_ready``
 north  M7          25    ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
@@ -38,10 +38,10 @@ north  M7          25    ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
 
 ``clk`` stands near the middle of the south edge, at the foot of the
 central channel. The configuration port, ``cfg_clk`` and both resets stand
-on the south edge at the west end, where release 1.1 had them. In release
-1.3 the configuration receiver and registers stand in the central channel,
-so the port's inputs run about 170 um inside the macro to them; their
-paths are timed at the port's budget. The scan
+on the south edge at the west end. The configuration receiver and
+registers stand in the central channel, so the port's inputs run about
+170 um inside the macro to them, and their paths are timed at the port's
+budget. The scan
 pins on the north edge stand above the tiles whose chains they serve.
 
 3 Clocks
@@ -51,22 +51,22 @@ pins on the north edge stand above the tiles whose chains they serve.
 asynchronous. The macro builds its own trees. The top's registers and the
 SRAM clock pins are balanced to the tiles' registers, so the chip sees one
 insertion delay for each clock, given in the following table from the flat
-timing of both levels (``make skew``, release 1.3).
+timing of both levels (``make skew``, release 1.4).
 
 ===========  ======  ==============  =====  ===========
 Clock        Corner  Insertion, ps   Mean   Spread, ps
 ===========  ======  ==============  =====  ===========
-``clk``      SS      456.9 to 516.0  498.3  59.1
-``clk``      FF      251.2 to 291.2  278.0  40.0
-``cfg_clk``  SS      355.2 to 381.5  367.4  26.3
-``cfg_clk``  FF      207.0 to 226.4  214.0  19.5
+``clk``      SS      482.9 to 528.5  501.6  45.6
+``clk``      FF      273.8 to 307.4  283.9  33.6
+``cfg_clk``  SS      387.2 to 418.0  403.4  30.8
+``cfg_clk``  FF      219.7 to 247.7  232.8  28.0
 ===========  ======  ==============  =====  ===========
 
 The Liberty models carry these delays in their arcs, so the chip's tree
-balances to the ``clk`` and ``cfg_clk`` pins themselves. In release 1.3
-the ``cfg_clk`` registers stand at the foot of the central channel, about
-170 um from their clock pin at the west end, and its insertion rose from
-156 ps to 367 ps at SS.
+balances to the ``clk`` and ``cfg_clk`` pins themselves. The ``cfg_clk``
+registers stand at the foot of the central channel, about 170 um from
+their clock pin at the west end, which takes the insertion of
+``cfg_clk`` to about 400 ps at SS.
 
 4 Port budgets
 ==============
@@ -75,8 +75,8 @@ The input and output budgets are those of *Fortepiano-CDEQ interface*,
 section 1, at an external driver of BUFx2_ASAP7_75t_R and loads of 5 fF, or
 10 fF on the symbol port. They count from the clock arrival at one register
 of the top, the one nearest the mean arrival of the top's own registers:
-in release 1.3 ``u_cfg_regs.g_coef[4].value[11]`` for ``clk`` and
-``u_cfg_rx.g_word[4].payload[13]`` for ``cfg_clk``. The final layout stage
+in release 1.4 ``u_reorder.g_early[2].word_q[30]`` for ``clk`` and
+``u_cfg_rx.g_word[1].header`` for ``cfg_clk``. The final layout stage
 writes these names to ``build/cdeq_top/port_reference.txt``, and they move
 with the layout. The chip's own
 registers at these ports must meet the budgets against the same arrival.
@@ -142,28 +142,27 @@ behind them, so the hand-off read-back holds SE at 0 when it times mode
 
 VDD and VSS are pins on the M9 straps, 1.6 um wide at a pitch of 10.8 um,
 and the chip's grid connects to them from above. The macro draws
-180.3 mW in the workload run at SS, 109.7 mW of it in the eight tiles
-(13.7 mW each), and each SRAM counts with the power of its typical view,
+182.8 mW in the workload run at SS, 111.6 mW of it in the eight tiles
+(13.9 mW each), and each SRAM counts with the power of its typical view,
 so the figure is an estimate.
 
 The static-drop budget of 2.5% on each rail is shared as 0.5% in the tile
 and 2.0% at the top, computed at SS (0.63 V, 100 C) with the workload's
-power at that corner, and fed from the M9 pins. In release 1.3 the tile
-reads 0.23% on VDD and 0.21% on VSS, and the top 2.59% on VDD (16.3 mV)
-and 2.06% on VSS (13.0 mV), over its share: the drop is open, along the
-spine (run record "the top on the goal's
-outline", section 4). The chip's own drop from
+power at that corner, and fed from the M9 pins. In release 1.4 the tile
+reads 0.23% on each rail, and the top 2.74% on VDD (17.2 mV) and 2.09%
+on VSS (13.2 mV), over its share: the drop is open, along the spine (run
+record "the top on the goal's outline", section 4). The chip's own drop from
 its bumps to the M9 pins comes on top of this budget, and with the open
 drop the chip's grid has less to spend than the budget gives it.
 
 8 Reserved M7 tracks
 ====================
 
-The macro routes signals on M1 to M7 and keeps one third of the M7 tracks
-free for chip routes across it, in 16 vertical bands of 113 tracks at a
-pitch of 21.6 um. No shape of the top, signal or supply, lies on M7 in a
-band, and the abstract leaves all 1,921 band tracks open
-(run record "hand-off read-back"). The rest of M7, M8 and M9 are obstructions, except
+The macro routes signals on M1 to M7 and keeps at least a third of the M7
+tracks free for chip routes across it: 16 vertical bands of 118 tracks at
+a pitch of 21.6 um hold 1,888 of the 5,569 tracks (33.9%). No shape of the
+top, signal or supply, lies on M7 in a band, and the abstract leaves all
+1,888 band tracks open (run record "hand-off read-back"). The rest of M7, M8 and M9 are obstructions, except
 the supply pins on M9.
 
 9 Timing models and corners

@@ -603,7 +603,7 @@ of a 44-row spine leaves, and the three channels' sites given mostly to the
 central one:
 
 ===================================  ======================================
-Quantity                             Release 1.3
+Quantity                             Release 1.4
 ===================================  ======================================
 Tile cells, area                     24,649 cells, 3,440 um2
 Tile core                            298 rows of 1,366 sites,
@@ -616,7 +616,7 @@ Channels between tile columns        0.54, 11.77 and 0.54 um between the
 West end, east end                   26.46 um, 11.12 um
 Top height H, width W                178.20 um, 356.40 um
 Die area                             63,510 um2
-Top cells, area                      20,113 cells, 3,069.4 um2 without
+Top cells, area                      19,949 cells, 3,069.5 um2 without
                                      SRAMs
 Core left free by the tiles          12,560 um2
 Top utilization                      51.3%

@@ -22,6 +22,16 @@ no layout stage. It ended with::
     22 views read, 0 faults
     HANDOFF_READBACK PASS
 
+The read-back of release 1.4 ran in the clean clone of commit f436856
+with the read-back script of commit 9fa9e42, which places the bands as
+that release's floorplan does (118 tracks a band). It also read 22 views
+with no fault, and gave these figures for the abstract::
+
+    figure top_m7_tracks 5569
+    figure top_m7_free_of_obstruction 1940 (34.8%)
+    figure top_m7_free_of_obstruction_and_pins 1940 (34.8%)
+    figure top_m7_reserved_open 1888 of 1888 in 16 bands
+
 The runs of release 1.0 (commit 44723b1) and of the layout of record
 before it (commit 71c3838) also passed. Their figures differed only where
 the grid and placement changed the top, and the breakdown of drivers

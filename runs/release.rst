@@ -1,10 +1,107 @@
 .. ==========================================================================
-.. release.rst : the make signoff runs of releases 1.3, 1.2, 1.1 and 1.0
+.. release.rst : the release runs of releases 1.4 to 1.0
 .. ==========================================================================
 
 ==============================
 Run record: releases
 ==============================
+
+Release 1.4
+===========
+
+Release 1.4 is commit 9fa9e42. It repairs row Y's default initial taps,
+the end of a restart's block on packets and the share of the reserved M7
+tracks, and lays the top out anew (run record "release 1.4 repairs"). The
+tile's RTL and layout are those of release 1.3.
+
+The runs
+--------
+
+Commit f436856, whose design and layout files commit 9fa9e42 keeps, was
+cloned afresh to ``/work/rel14`` with ``build`` a link to an empty cache
+folder. ``make tile top THREADS=8 CPUS=0-7`` rebuilt both levels from
+synthesis to GDS and their views; their final DEF and netlist are byte for
+byte those of the work tree's runs. The sign-off command then ran with
+``--record`` on the tile and on the top, which wrote their figures to
+``runs/signoff.csv``, and ``make own-checks`` ran after them. ``make
+handoff``, with the read-back script of commit 9fa9e42, and ``make
+own-faults`` ran in the same clone after the top's run.
+
+Sign-off verdicts
+-----------------
+
+The sign-off command ended as follows on the two levels::
+
+    SIGNOFF PASS cdeq_tile: 26 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, goals, faults, record
+
+    SIGNOFF OPEN cdeq_top (not signed off): 28 passed; open: ir;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+The record check does not apply to a run that writes the record. The main
+figures are listed in the following table, from the runs' ``report.json``.
+
+==============================  ==================  ========================
+Figure                          Tile                Top
+==============================  ==================  ========================
+Setup slack, SS, ``func``       +40.9 ps            +2.2 ps
+Hold slack, FF                  +10.3 ps            +3.8 ps
+Static drop at SS, VDD          0.23% (1.45 mV)     2.74% (17.2 mV), open
+Static drop at SS, VSS          0.23% (1.46 mV)     2.09% (13.2 mV), open
+Power, workload at SS           13.9 mW             182.8 mW (tiles 111.6 mW)
+Router markers                  0                   0
+DRC deck, judged rules          no violation        no violation
+LVS                             pass                pass
+Cells, synthesis                24,649              19,929
+Cell area                       3,950 um2           4,346 um2
+Die area                        6,273 um2           63,510 um2, 2:1
+Wire length                     139,483 um          591,116 um
+==============================  ==================  ========================
+
+The tile's figures equal those of release 1.3 but its power, which comes
+from the regenerated workload case (13.72 mW before). The top's worst
+VDD drop stands in the spine at x 100 um, and its worst VSS drop at the
+foot of the central channel.
+
+Own checks
+----------
+
+``make own-checks`` passed 8 of its 9 checks. The IR total failed with the
+top's drop (0.231% and 2.737%, 2.968% against 2.5%). The scan flush
+shifted every chain (tile 4 x 636; top 8 x 2,544, 1,689, 1,689, 1,687 and
+194), the four-state reset check passed on both netlists, the gap run was
+bit-identical on the RTL, the synthesis netlist and the final netlist, and
+skew across both levels stood at 45.6 ps at SS and 33.6 ps at FF. Flat
+timing met every class, as the following table gives in ps.
+
+==========  =========  =========  =========  =========
+Paths       SS setup   SS hold    FF setup   FF hold
+==========  =========  =========  =========  =========
+``run``     +106.1     +168.9     +422.9     +83.1
+tap_data    +2.1       +170.9     +443.6     +93.2
+in_valid    +162.6     +94.8      +327.9     +44.3
+==========  =========  =========  =========  =========
+
+Hand-off and fault cases
+------------------------
+
+``make handoff`` read the 22 views of both levels back with no fault
+(HANDOFF_READBACK PASS), the abstract with all 1,888 reserved M7 tracks
+open. A first ``make own-faults``, started while the top's sign-off run
+was still going, failed the three cases that read that run's parasitics
+before it had written them; after the run it ended with 13 passed, 0
+failed. The ``tap_data``
+bus draws 1.91 mW at SS in its wires and trees and 0.41 mW in its source
+registers (``make bus-power``). The top holds 3,455 hold buffers and 4,167
+cells of timing repair (``make hold-count``).
+
+CI passed from a fresh clone of commit f436856 with an empty HOME in 663 s.
+
+What was not run
+----------------
+
+``signoff run --release`` was not run, because the top's static drop is
+open. The gap run compares the final netlists without the cells' timing.
 
 Release 1.3
 ===========

@@ -90,6 +90,13 @@ Release 1.3, top sign-off       top    sign-off      +11.0   0        +11.2    0
 Every rail via, run E0          top    close         +8.9    0        +9.3     0          0                  ``top_goal_outline.rst``
 Spine straps copied, run E3     top    eco                                     0          2296               ``top_goal_outline.rst``
 Copies with fill, X2a           top    route                                              48                 ``top_goal_outline.rst``
+Bands 117, both sides           top    close         +8.8    0        +13.9    0          0                  ``repairs_1_4.rst``
+Bands 117, both sides           top    sign-off      +7.7    0        +9.1                0      4,424       ``repairs_1_4.rst``
+Bands 117, grown east           top    route         -178.1                    5          55                 ``repairs_1_4.rst``
+Bands 118, grown east           top    close         +3.6    0        +4.7     0          0                  ``repairs_1_4.rst``
+Bands 117, one track east       top    close         -71.6            +10.1    0          0                  ``repairs_1_4.rst``
+Release 1.4, tile sign-off      tile   sign-off      +40.9   0        +10.3    0          0      3,950       ``release.rst``
+Release 1.4, top sign-off       top    sign-off      +2.2    0        +3.8     0          0      4,346       ``release.rst``
 ==============================  =====  ============  ======  =======  =======  =========  =====  ==========  ========================
 
 The overflow of the placed top is that of a trial global route. The bench
