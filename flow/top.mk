@@ -63,8 +63,8 @@ endef
 $(eval $(call top_stage,chains,place,chains))
 $(eval $(call top_stage,cts,chains,cts))
 $(eval $(call top_stage,grt,cts,grt))
-$(eval $(call top_stage,route,grt,route,extract))
-$(eval $(call top_stage,eco,route,eco,extract,$(TOP_ROUTE_SPEF)))
+$(eval $(call top_stage,route,grt,route,extract,flow/top/reroute.tcl))
+$(eval $(call top_stage,eco,route,eco,extract,$(TOP_ROUTE_SPEF) flow/top/reroute.tcl))
 $(eval $(call top_stage,close,eco,close,extract,$(TOP_ECO_SPEF)))
 $(eval $(call top_stage,final,close,final,extract))
 

@@ -398,6 +398,7 @@ proc reserved_tracks {master} {
     set layer_name [$settings eval set reserve_layer]
     set share      [$settings eval set reserve_share]
     set band_pitch [$settings eval set reserve_pitch]
+    set band_shift [$settings eval set reserve_shift]
     interp delete $settings
 
     if {![regexp "make_tracks\\s+$layer_name\\s+-x_offset\\s+(\\S+)\\s+-x_pitch\\s+(\\S+)" $text -> offset pitch]} {
@@ -444,12 +445,12 @@ proc reserved_tracks {master} {
     # Bands placed as the floorplan placed them: one in each whole pitch,
     # together at least the share of every track and one track more a band,
     # each with its west edge where a band of the share of its own pitch
-    # would stand
+    # would stand, moved east by the settings' reserve_shift tracks
     set pitch_tracks [expr {round($band_pitch * $::dbu / $step)}]
     set bands [expr {$count / $pitch_tracks}]
     set share_tracks [expr {round($pitch_tracks * $share)}]
     set band_tracks  [expr {$bands ? int(ceil($count * $share / $bands)) + 1 : 0}]
-    set start [expr {($count - $bands * $pitch_tracks) / 2 + ($pitch_tracks - $share_tracks) / 2}]
+    set start [expr {($count - $bands * $pitch_tracks) / 2 + ($pitch_tracks - $share_tracks) / 2 + $band_shift}]
     set reserved 0
     set open 0
     set closed {}

@@ -136,12 +136,13 @@ set mesh_resistance {M8 8.4e-3 M9 8.9e-3}
 set stack_cut_pitch 0.156
 
 # Every M5 strap in the spine would wall off the buses: its stack up to the
-# M8 pair fills the M6 tracks under the pair, and its rail vias take an M4
-# track at every rail. In the spine the stacks keep their middle cuts, and
-# each strap joins one rail in spine_rail_period. Every fourth rail left
-# the spine's cells at 24 mV, mostly in the single cuts of the rail vias.
+# M8 pair fills the M6 tracks under the pair. In the spine the stacks keep
+# their middle cuts, and each strap joins one rail in spine_rail_period.
+# Every fourth rail left the spine's cells at 24 mV, mostly in the single
+# cuts of the rail vias, and every second rail left them at 13.8 mV, 3.8 mV
+# of it along M1 between two straps.
 set spine_stack_height 0.30
-set spine_rail_period  2
+set spine_rail_period  1
 
 # The bus bands over the tile rows along the spine, and the height of the
 # stacks there
@@ -159,6 +160,18 @@ set end_strap_width  0.312
 set reserve_layer  M7
 set reserve_share  [expr {1.0 / 3}]
 set reserve_pitch  21.600
+
+# The bands stand this many tracks east of the place that puts the west edge
+# of each at the share of its pitch. A band covers one pair of the top's M5
+# straps, whose stacks to the mesh it then bars, and the band pitch is one
+# track longer than four strap pitches. Without the move, the west edges of
+# the five bands between 34 and 121 um fell on the VDD strap of the pair
+# west of that one, and the spine's VDD straps there took stacks at two
+# strap pitches in four, against three elsewhere. The move must be at least 0.36
+# um for every west edge to stand 0.2 um clear of that pair, and at most
+# 0.52 um for the last band to stand 0.2 um clear of the east end's strap
+# at 345.08 um, which alone feeds its rows: 7 tracks are 0.448 um.
+set reserve_shift  7
 
 # ---------------------------------------------------------------------------
 # Pins

@@ -5,6 +5,7 @@
 source flow/top/clock_figures.tcl
 source flow/top/corner_views.tcl
 source flow/top/repair.tcl
+source flow/top/reroute.tcl
 
 set block [ord::get_db_block]
 
@@ -161,33 +162,7 @@ if {[llength $changed] || $setup < 0 || $hold < 0 || $limits > 0} {
             -output_drc $reports/eco_drc.rpt -verbose 1 {*}$route_again_options
     }
 
-    # Markers that both calls leave stand where the spine's vertical wires
-    # crowd M7 beside a reserved band. The nets that they name lose their
-    # wires and are routed again from new guides, twice at most.
-    for {set round 0} {$round < 2 && [detailed_route_num_drvs]} {incr round} {
-        set marked {}
-        set channel [open $reports/eco_drc.rpt]
-        foreach line [split [read $channel] \n] {
-            foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-                set net [$block findNet $name]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set marked $name $net
-                }
-            }
-        }
-        close $channel
-        global_route -start_incremental
-        dict for {name net} $marked {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-        }
-        global_route -end_incremental
-        puts "eco: [detailed_route_num_drvs] markers, [dict size $marked] of their nets routed again"
-        detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-            -output_drc $reports/eco_drc.rpt -verbose 1 {*}$route_again_options
-    }
+    route_marked_nets eco $reports/eco_drc.rpt 2 $bottom_layer $top_layer $route_again_options
     filler_placement $fill_cells
     global_connect
     check_placement -verbose

@@ -156,15 +156,24 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
     }
 
     # Rail vias: the k-th strap with a stack keeps the rails whose index is k
-    # modulo the period. A strap in a reserved M7 band has no stack and
-    # would feed its rails from nowhere, so it goes with its vias. The rails
-    # are counted over the whole spine, and only stacked straps are counted,
-    # because the bands repeat at four strap pitches and would otherwise
-    # leave every fourth rail fed only from the ends of the spine.
+    # modulo the period. A strap in a reserved M7 band counts as stacked: it
+    # keeps its rail vias, and its stack is moved out of the band further on
+    # ("stacks moved out of the bands"). A strap with no stack and in no
+    # band would feed its rails from nowhere, so it goes with its vias. The
+    # rails are counted over the whole spine, and only stacked straps are
+    # counted, because the bands repeat at four strap pitches and would
+    # otherwise leave every fourth rail fed only from the ends of the spine.
     # A stacked strap next to one without a stack keeps every rail, since
     # its rails would otherwise reach a via only a band's width further on.
     set levels [lsort -integer -unique [lmap entry [concat {*}[dict values $rails]] {lindex $entry 0}]]
     set columns [lsort -integer [dict keys $rails]]
+    foreach x $columns {
+        foreach band $reserved_bands {
+            if {$x > [lindex $band 0] && $x < [lindex $band 1]} {
+                dict set stacked $x 1
+            }
+        }
+    }
     set strap 0
     foreach x $columns {
         set keep [dict exists $stacked $x]
@@ -598,8 +607,10 @@ puts "pdn: $added stacks added to straps cut off from the mesh"
 # A top strap under a reserved band takes no stack, and where it alone
 # reaches its rows, as in the west end's logic channel beside an SRAM, its
 # rows had no feed nearer than the ends of the column: the cells there read
-# 38.7 mV. At each M8 strap of its net that it crosses, such a strap gets a
-# via array onto a short M6 strap that runs out of the band, and there a
+# 38.7 mV, and in the spine the rows under a band reached a stack only on
+# the straps beside it. At each M8 strap of its net that it crosses, such
+# a strap outside the tiles gets a via array onto a short M6 strap that
+# runs out of the band, and there a
 # via from M6 to M7 and one from M7 to M8, like those of the centre-line
 # straps, take the current up outside the band.
 proc via_of {sbox} {
@@ -682,7 +693,7 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
                 set in_tile 1
             }
         }
-        if {$in_tile || ($y0 >= [lindex $spine_box 1] && $y1 <= [lindex $spine_box 3])} continue
+        if {$in_tile} continue
         # out of the band on its nearer side, or on the farther one where a
         # stack of the net already stands just outside the nearer
         lassign $band band_low band_high
@@ -735,6 +746,8 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
         }
     }
 }
+puts "pdn: $jogged stacks moved out of the bands on M6, $kept_out left in them"
+
 # ---------------------------------------------------------------------------
 # Wider straps in the channels and the ends
 # ---------------------------------------------------------------------------

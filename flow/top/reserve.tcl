@@ -12,16 +12,15 @@ lassign [[$block findTrackGrid $layer] getGridPatternX 0] first count step
 # Bands stand only in whole pitches, so each takes its part of the share of
 # every track on the die, rounded up, and the bands together hold at least
 # that share. A band keeps the west edge of one at the share of its own
-# pitch, which the grid's straps clear, and the extra tracks go east: grown
-# on both sides, the bands covered the central channel's VDD strap, and the
-# top's drop rose from 2.59% to 3.76% of VDD. One track more than the share
-# needs (118) gave the layout that routed: with 117 the router left 55
-# markers along the spine's edges beside the bands.
+# pitch, moved east by reserve_shift tracks (flow/settings/top.tcl), and the
+# extra tracks go east. One track more than the share needs (118) gave the
+# layout that routed: with 117 the router left 55 markers along the spine's
+# edges beside the bands.
 set pitch_tracks [expr {round($reserve_pitch * $dbu / $step)}]
 set bands [expr {$count / $pitch_tracks}]
 set share_tracks [expr {round($pitch_tracks * $reserve_share)}]
 set band_tracks  [expr {int(ceil($count * $reserve_share / $bands)) + 1}]
-set start [expr {($count - $bands * $pitch_tracks) / 2 + ($pitch_tracks - $share_tracks) / 2}]
+set start [expr {($count - $bands * $pitch_tracks) / 2 + ($pitch_tracks - $share_tracks) / 2 + $reserve_shift}]
 
 set reserved_bands {}
 for {set band 0} {$band < $bands} {incr band} {

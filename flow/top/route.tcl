@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source flow/top/corner_views.tcl
+source flow/top/reroute.tcl
 
 # ---------------------------------------------------------------------------
 # Entry from global routing
@@ -37,6 +38,7 @@ if {[detailed_route_num_drvs]} {
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
         -output_drc $reports/route_drc.rpt -verbose 1 {*}$route_again_options
 }
+route_marked_nets route $reports/route_drc.rpt 2 $bottom_layer $top_layer $route_again_options
 
 # ---------------------------------------------------------------------------
 # Filler cells and supplies
