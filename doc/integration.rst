@@ -21,16 +21,16 @@ macro.
 ======
 
 Every signal pin lies on one edge, as the following table gives from the
-hand-off abstract of release 1.4. On the west and east edges the pin
+hand-off abstract of release 1.5. On the west and east edges the pin
 placer uses both of the layers that it is given, M4 and M6.
 
 =====  ==========  ====  =====================================================
 Edge   Layers      Pins  Ports
 =====  ==========  ====  =====================================================
-west   M4 114, M6  194   ``in_valid``, ``in_data[191:0]``, ``in_ready``
-       80
-east   M4 76, M6   130   ``out_valid``, ``out_data[127:0]``, ``out_ready``
-       54
+west   M4 110, M6  194   ``in_valid``, ``in_data[191:0]``, ``in_ready``
+       84
+east   M4 74, M6   130   ``out_valid``, ``out_data[127:0]``, ``out_ready``
+       56
 south  M5          38    ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``,
                          ``cfg_valid``, ``cfg_data[31:0]``, ``cfg_ready``
 north  M7          25    ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
@@ -51,22 +51,22 @@ pins on the north edge stand above the tiles whose chains they serve.
 asynchronous. The macro builds its own trees. The top's registers and the
 SRAM clock pins are balanced to the tiles' registers, so the chip sees one
 insertion delay for each clock, given in the following table from the flat
-timing of both levels (``make skew``, release 1.4).
+timing of both levels (``make skew``, release 1.5).
 
 ===========  ======  ==============  =====  ===========
 Clock        Corner  Insertion, ps   Mean   Spread, ps
 ===========  ======  ==============  =====  ===========
-``clk``      SS      482.9 to 528.5  501.6  45.6
-``clk``      FF      273.8 to 307.4  283.9  33.6
-``cfg_clk``  SS      387.2 to 418.0  403.4  30.8
-``cfg_clk``  FF      219.7 to 247.7  232.8  28.0
+``clk``      SS      484.2 to 540.2  517.9  55.9
+``clk``      FF      264.2 to 305.5  289.1  41.3
+``cfg_clk``  SS      371.7 to 397.5  383.4  25.7
+``cfg_clk``  FF      205.7 to 230.7  219.2  25.0
 ===========  ======  ==============  =====  ===========
 
 The Liberty models carry these delays in their arcs, so the chip's tree
 balances to the ``clk`` and ``cfg_clk`` pins themselves. The ``cfg_clk``
 registers stand at the foot of the central channel, about 170 um from
 their clock pin at the west end, which takes the insertion of
-``cfg_clk`` to about 400 ps at SS.
+``cfg_clk`` to about 380 ps at SS.
 
 4 Port budgets
 ==============
@@ -75,8 +75,8 @@ The input and output budgets are those of *Fortepiano-CDEQ interface*,
 section 1, at an external driver of BUFx2_ASAP7_75t_R and loads of 5 fF, or
 10 fF on the symbol port. They count from the clock arrival at one register
 of the top, the one nearest the mean arrival of the top's own registers:
-in release 1.4 ``u_reorder.g_early[2].word_q[30]`` for ``clk`` and
-``u_cfg_rx.g_word[1].header`` for ``cfg_clk``. The final layout stage
+in release 1.5 ``u_reorder.skid_data[122]`` for ``clk`` and
+``u_cfg_rx.g_word[5].payload[16]`` for ``cfg_clk``. The final layout stage
 writes these names to ``build/cdeq_top/port_reference.txt``, and they move
 with the layout. The chip's own
 registers at these ports must meet the budgets against the same arrival.
@@ -142,25 +142,28 @@ behind them, so the hand-off read-back holds SE at 0 when it times mode
 
 VDD and VSS are pins on the M9 straps, 1.6 um wide at a pitch of 10.8 um,
 and the chip's grid connects to them from above. The macro draws
-182.8 mW in the workload run at SS, 111.6 mW of it in the eight tiles
+182.2 mW in the workload run at SS, 111.6 mW of it in the eight tiles
 (13.9 mW each), and each SRAM counts with the power of its typical view,
 so the figure is an estimate.
 
 The static-drop budget of 2.5% on each rail is shared as 0.5% in the tile
 and 2.0% at the top, computed at SS (0.63 V, 100 C) with the workload's
-power at that corner, and fed from the M9 pins. In release 1.4 the tile
-reads 0.23% on each rail, and the top 2.74% on VDD (17.2 mV) and 2.09%
-on VSS (13.2 mV), over its share: the drop is open, along the spine (run
-record "the top on the goal's outline", section 4). The chip's own drop from
-its bumps to the M9 pins comes on top of this budget, and with the open
-drop the chip's grid has less to spend than the budget gives it.
+power at that corner, and fed from the M9 pins. In release 1.5 the tile
+reads 0.23% on each rail, and the top 2.0011% on VDD (12.6 mV) and 1.62%
+on VSS (10.2 mV), so that both levels take 2.23% of the 2.5%. The top's
+VDD figure is over its share by 0.007 mV and is open, at one spot: the
+central channel's rows beside the corner of tile 3 within the tiles' halo
+of the spine, which the spine's straps do not reach (run record "release
+1.5 supply grid", section 3). The spine reads at most 11.5 mV on VDD. The
+chip's own drop from its bumps to the M9 pins comes on top of this budget.
 
 8 Reserved M7 tracks
 ====================
 
 The macro routes signals on M1 to M7 and keeps at least a third of the M7
 tracks free for chip routes across it: 16 vertical bands of 118 tracks at
-a pitch of 21.6 um hold 1,888 of the 5,569 tracks (33.9%). No shape of the
+a pitch of 21.6 um hold 1,888 of the 5,569 tracks (33.9%), the first from
+12.72 to 20.27 um and the last from 337.20 to 344.75 um. No shape of the
 top, signal or supply, lies on M7 in a band, and the abstract leaves all
 1,888 band tracks open (run record "hand-off read-back"). The rest of M7, M8 and M9 are obstructions, except
 the supply pins on M9.
@@ -243,8 +246,9 @@ layout                                  are estimates; the memory layout must be
                                         merged by the chip
 Shift mode untimed by OpenSTA with      the chip's shift timing holds the ICG SE pins
 ``scan_en`` at 1                        at 0, as the read-back does
-Static drop of 2.59% on VDD and 2.06%   the chip's grid has less drop to spend
-on VSS at the top, over its 2.0%        above the M9 pins
+Static drop of 2.0011% on VDD at the    the top's share is missed by 0.007 mV at
+top, over its 2.0%                      one spot; both levels take 2.23% of the
+                                        2.5% budget
 Static drop computed with each macro's  a real tile draws its current along its
 current at the middle of its pin        straps, which the stacks at the M8 pitch feed
 shapes

@@ -399,7 +399,7 @@ East             One column of four reorder SRAMs, pins facing west, with the
 The tile routes M2 to M5 with supply straps on M5. The top routes signals up
 to M7 and reserves at least a third of the M7 tracks for chip routes, in
 vertical bands at a pitch of 21.6 um, one in each whole pitch of the
-width; no shape of the top, signal or supply, lies on M7 in a band. M8 and M9 form the supply mesh.
+width and each over one pair of the top's M5 supply straps; no shape of the top, signal or supply, lies on M7 in a band. M8 and M9 form the supply mesh.
 
 The static IR-drop budget of 2.5% is shared as 0.5% in the tile and 2.0% at
 the top. Every target holds at SS (0.63 V, 100 C), so power and the static
@@ -473,15 +473,15 @@ SRAMs                   Each SRAM stands with its middle on a row of M8
                         0.27 um above and below an SRAM, within the rows'
                         halo of 0.54 um, so that its straps reach the last
                         rail of each row beside it.
-Straps under the bands  At each M8 strap of its net, a top strap that a
-                        reserved band covers takes a via array onto a short
-                        M6 strap that runs out of the band, and vias from
-                        M6 to M8 there.
+Straps under the bands  At each M8 strap of its net, a top strap outside
+                        the tiles that a reserved band covers, in the spine
+                        too, takes a via array onto a short M6 strap that
+                        runs out of the band, and vias from M6 to M8 there.
 Spine                   One M8 pair. Its stacks keep only their middle cuts,
-                        and each M5 strap joins every second rail of its
-                        net, which leaves the spine's buses their tracks.
-                        A strap beside one that a reserved band leaves
-                        without a stack joins every rail.
+                        which leaves the spine's buses their M6 tracks, and
+                        each M5 strap, those under the reserved bands
+                        included, joins every rail of its net that it
+                        crosses.
 Channels and ends       The top's M5 straps outside the tiles and the SRAMs
                         are 0.312 um wide, each widened away from its
                         partner of the other net.
@@ -669,16 +669,16 @@ row in use (section 3.6). That takes 200 bits off every cut of the spine
 with the loop, ``H(n)`` and the model unchanged. The tile configuration
 and the gradients stay parallel.
 
-On the RTL of release 1.3 and the goal's outline, with placement regions
-that hold the gradient sums over their columns' gradient pins, the
-adapter's centre in the central channel within 64 um of the spine and the
-reorder at the east end, the placed top stands at 0.54 to 0.77 over its
-columns and outer channels, and at 1.10 (1,457 bits on 1,323 tracks) at
-the worst cut of the central channel, where the centre's own wires count.
-Global routing ends without overflow, and the layout routes without a
-marker (run record "the top on the goal's outline"). The bus alternates
-between the rows in every step: on the workload at SS its wires and
-buffer trees draw 1.55 mW and its 200 registers 0.37 mW, of the top's own
-46.6 mW. The spine's cells draw about 11 mW in all, and the top's static
-drop at SS stands at 2.59% on VDD and 2.06% on VSS, over the top's share
-of 2.0%, which stays open (same run record, section 4).
+On the goal's outline, with placement regions that hold the gradient sums
+over their columns' gradient pins, the adapter's centre in the central
+channel within 64 um of the spine and the reorder at the east end, the
+placed top of release 1.5 stands at 0.54 to 0.79 over its columns and
+outer channels, and at 1.13 (1,492 bits on 1,323 tracks) at the worst cut
+of the central channel, where the centre's own wires count (``make
+bus-plan``). Global routing ends without overflow, and the layout routes
+without a marker (run record "release 1.5 supply grid"). The bus
+alternates between the rows in every step: on the workload at SS its
+wires and buffer trees draw 1.86 mW and its 200 registers 0.42 mW, of the
+46.6 mW of the top's instances in the power table (``make bus-power``).
+The cells in the spine's rows draw 6.7 mW. The top's static drop is given
+in *Fortepiano-CDEQ integration notes*, section 7.

@@ -22,6 +22,18 @@ no layout stage. It ended with::
     22 views read, 0 faults
     HANDOFF_READBACK PASS
 
+The read-back of release 1.5 ran in the clean clone of commit 7fc1687,
+whose read-back script places the bands 7 tracks further east, as that
+release's floorplan does. It read 22 views with no fault, and gave these
+figures for the abstract::
+
+    figure top_pins_by_layer M4 184, M5 38, M6 140, M7 25
+    figure top_pins_by_edge north 25, south 38, east 130, west 194
+    figure top_m7_tracks 5569
+    figure top_m7_free_of_obstruction 1941 (34.9%)
+    figure top_m7_free_of_obstruction_and_pins 1941 (34.9%)
+    figure top_m7_reserved_open 1888 of 1888 in 16 bands
+
 The read-back of release 1.4 ran in the clean clone of commit f436856
 with the read-back script of commit 9fa9e42, which places the bands as
 that release's floorplan does (118 tracks a band). It also read 22 views

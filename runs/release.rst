@@ -1,10 +1,107 @@
 .. ==========================================================================
-.. release.rst : the release runs of releases 1.4 to 1.0
+.. release.rst : the release runs of releases 1.5 to 1.0
 .. ==========================================================================
 
 ==============================
 Run record: releases
 ==============================
+
+Release 1.5
+===========
+
+Release 1.5 is commit 7fc1687. It changes the top's supply grid in the
+spine, the place of the reserved M7 bands and the route stage, and no RTL
+(run record "release 1.5 supply grid"). The tile's RTL and layout are
+those of release 1.4.
+
+The runs
+--------
+
+Commit 7fc1687 was cloned afresh to ``/work/rel15`` with ``build`` a link
+to an empty cache folder. ``make tile top THREADS=8 CPUS=7-14`` rebuilt
+both levels from synthesis to GDS and their views; the top's final DEF and
+netlist are byte for byte those of the work tree's trial run D, and the
+tile's those of release 1.4. The sign-off command then ran with
+``--record`` on the tile and on the top, which wrote their figures to
+``runs/signoff.csv``, and ``make own-checks``, ``make handoff``, ``make
+own-faults``, ``make bus-power`` and ``make hold-count`` ran after them in
+the same clone.
+
+Sign-off verdicts
+-----------------
+
+The sign-off command ended as follows on the two levels::
+
+    SIGNOFF PASS cdeq_tile: 26 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, goals, faults, record
+
+    SIGNOFF OPEN cdeq_top (not signed off): 28 passed; open: ir;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+The record check does not apply to a run that writes the record. The main
+figures are listed in the following table, from the runs' ``report.json``.
+
+==============================  ==================  ========================
+Figure                          Tile                Top
+==============================  ==================  ========================
+Setup slack, SS, ``func``       +40.9 ps            +3.1 ps
+Hold slack, FF                  +10.3 ps            +8.7 ps
+Static drop at SS, VDD          0.23% (1.45 mV)     2.0011% (12.6 mV), open
+Static drop at SS, VSS          0.23% (1.46 mV)     1.62% (10.2 mV)
+Power, workload at SS           13.9 mW             182.2 mW (tiles 111.6 mW)
+Router markers                  0                   0
+DRC deck, judged rules          no violation        no violation
+LVS                             pass                pass
+Cells, synthesis                24,649              19,929
+Cell area                       3,950 um2           4,301 um2
+Die area                        6,273 um2           63,510 um2, 2:1
+Wire length                     139,483 um          575,206 um
+==============================  ==================  ========================
+
+The top's worst VDD spot is at (180.5, 83.2), in the central channel's
+rows beside the corner of tile 3, and its worst VSS spot at an SRAM of the
+west end.
+
+Own checks
+----------
+
+``make own-checks`` passed all 9 of its checks. The IR total is 2.232%
+(tile 0.231%, top 2.001%) against 2.5%. The scan flush shifted every
+chain (tile 4 x 636; top 8 x 2,544, 1,689, 1,689, 1,687 and 194), the
+four-state reset check passed on both netlists, the gap run was
+bit-identical on the RTL and the final netlists, and skew across both
+levels stood at 55.9 ps at SS and 41.3 ps at FF. The SLVT share of the
+final top is 9.0%. Flat timing met every class, as the following table
+gives in ps; over all paths its worst setup is +2.5 ps at SS and its worst
+hold +8.6 ps at FF.
+
+==========  =========  =========  =========  =========
+Paths       SS setup   SS hold    FF setup   FF hold
+==========  =========  =========  =========  =========
+``run``     +91.6      +180.7     +462.0     +81.3
+tap_data    +37.9      +187.4     +464.5     +74.0
+in_valid    +208.4     +62.0      +354.8     +29.8
+==========  =========  =========  =========  =========
+
+Hand-off and fault cases
+------------------------
+
+``make handoff`` read the 22 views of both levels back with no fault
+(HANDOFF_READBACK PASS), the abstract with all 1,888 reserved M7 tracks
+open. ``make own-faults`` ended with 13 passed, 0 failed. The ``tap_data``
+bus draws 1.86 mW at SS in its wires and trees and 0.42 mW in its source
+registers (``make bus-power``). The top holds 3,120 hold buffers and 4,575
+cells of timing repair, 3,907 buffers and inverters and 668 of rebuilt
+logic (``make hold-count``).
+
+CI passed from a fresh clone of commit 7fc1687 with an empty HOME in 658 s.
+
+What was not run
+----------------
+
+``signoff run --release`` was not run, because the top's static drop on
+VDD is open. The gap run compares the final netlists without the cells'
+timing.
 
 Release 1.4
 ===========

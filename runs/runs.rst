@@ -97,6 +97,13 @@ Bands 118, grown east           top    close         +3.6    0        +4.7     0
 Bands 117, one track east       top    close         -71.6            +10.1    0          0                  ``repairs_1_4.rst``
 Release 1.4, tile sign-off      tile   sign-off      +40.9   0        +10.3    0          0      3,950       ``release.rst``
 Release 1.4, top sign-off       top    sign-off      +2.2    0        +3.8     0          0      4,346       ``release.rst``
+Bands moved, run B              top    route                                    2          96                 ``supply_1_5.rst``
+Straps under bands, run C       top    close         +11.0   0        +10.4    0          0                  ``supply_1_5.rst``
+Run C, sign-off                 top    sign-off      +16.5   0        +10.7               0      4,310       ``supply_1_5.rst``
+Every spine rail, run D         top    close         +8.2    0        +11.4    0          0                  ``supply_1_5.rst``
+Halo rows removed, run E        top    route                                    5          63                 ``supply_1_5.rst``
+Release 1.5, tile sign-off      tile   sign-off      +40.9   0        +10.3    0          0      3,950       ``release.rst``
+Release 1.5, top sign-off       top    sign-off      +3.1    0        +8.7     0          0      4,301       ``release.rst``
 ==============================  =====  ============  ======  =======  =======  =========  =====  ==========  ========================
 
 The overflow of the placed top is that of a trial global route. The bench
