@@ -30,14 +30,14 @@ net on either side that has a stack to the spine's M8 pair:
 Bands (west edge)                    VDD stacks apart   VSS stacks apart
 ===================================  =================  =================
 5 bands from 33.9 to 120.4 um        16.2 um            8.0 to 8.2 um
-10 bands from 142.1 to 336.8 um      10.8 um            8.2 to 8.5 um
+10 bands from 142.1 to 336.8 um      8.1 to 10.8 um     8.2 to 8.5 um
 ===================================  =================  =================
 
 Two causes follow from the shapes:
 
 * Each band covers one strap pair, and the band pitch (338 tracks, 21.632
-  um) is one track longer than four strap pitches, so the west edges drift
-  east by 32 nm a band. In the five western bands over the spine the west
+  um) is 32 nm, half a track, longer than four strap pitches, so the west
+  edges drift east by 32 nm a band. In the five western bands over the spine the west
   edge stood on the VDD strap of the pair west of the one covered, whose
   stack it then barred: the spine's VDD straps took stacks at two strap
   pitches in four there. The worst VDD spot lay under band 4.

@@ -163,14 +163,14 @@ set reserve_pitch  21.600
 
 # The bands stand this many tracks east of the place that puts the west edge
 # of each at the share of its pitch. A band covers one pair of the top's M5
-# straps, whose stacks to the mesh it then bars, and the band pitch is one
-# track longer than four strap pitches. Without the move, the west edges of
-# the five bands between 34 and 121 um fell on the VDD strap of the pair
-# west of that one, and the spine's VDD straps there took stacks at two
-# strap pitches in four, against three elsewhere. The move must be at least 0.36
-# um for every west edge to stand 0.2 um clear of that pair, and at most
-# 0.52 um for the last band to stand 0.2 um clear of the east end's strap
-# at 345.08 um, which alone feeds its rows: 7 tracks are 0.448 um.
+# straps, whose stacks to the mesh it then bars, and the band pitch is 32 nm,
+# half a track, longer than four strap pitches. Without the move, the west
+# edges of the five bands between 34 and 121 um fell on the VDD strap of the
+# pair west of that one, and the spine's VDD straps there took stacks at two
+# strap pitches in four, against three elsewhere. The move must be at least
+# 0.36 um for every west edge to stand 0.2 um clear of that pair, and at
+# most 0.52 um for the last band to stand 0.2 um clear of the east end's
+# strap at 345.08 um, which alone feeds its rows: 7 tracks are 0.448 um.
 set reserve_shift  7
 
 # ---------------------------------------------------------------------------
